@@ -32,8 +32,8 @@ package flx_pkg;
 
   // scan chains: partition chain 0 on evt_clk, 1 to 4 on core_clk
   localparam int QUADRANT_CHAINS = 5;
-  // top's own chains: 0 and 1 core_clk, 2 cfg_clk, 3 evt_clk_n, 4 evt_clk_s, 5 out_clk
-  localparam int TOP_CHAINS = 6;
+  // top's own chains: 0 and 1 core_clk, 2 cfg_clk, 3 out_clk
+  localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = TOP_CHAINS + 4 * QUADRANT_CHAINS;
 
 endpackage

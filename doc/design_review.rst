@@ -1,0 +1,136 @@
+Canopus-FLX design review
+=========================
+
+The plan of Canopus-FLX was worked through concrete cases before design work:
+area and pin counts against the floorplan, timing budgets across the
+boundaries, the clock and power plans and the design's own hazards. Each row
+below is a fault that was shown with a failing case, with its fix as now
+specified and the test or run that covers it. Rows 10 to 12 were found later
+and hold for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Quadrant 2 is disabled at a frame boundary and its gate stays shut,
+       but one or two events reach its FIFO before the disable acts (16 if
+       the discard acted on the read side). When the quadrant is enabled
+       again they are issued into a later frame and add a false interval and
+       count.
+     - serious
+     - The enable acts at the FIFO write side through a synchronizer, and a
+       disabled quadrant discards its events there without counting them.
+       Enables are sampled at ``frame_end`` and reach the event side while
+       the sensor is silent. After reset every quadrant is enabled.
+     - ``+test=enables``
+   * - 2
+     - With every flop on a synchronous reset, a partition whose gate is shut
+       (WAIT, or disabled) sees no edge, so a core reset never reaches it. An
+       event reset alone moves the write pointer to 0 while the read pointer
+       stays at 9, and 23 phantom entries are popped at the next
+       ``frame_start``.
+     - serious
+     - The top synchronizes the event resets into ``core_clk`` and holds a
+       partition's gate open during any reset that reaches it and 32 cycles
+       after. Gate-enable flops reset to open. The minimum reset length
+       covers the synchronizers on both sides.
+     - ``+test=event_reset``, ``+test=core_reset``, ``+test=reset_min``
+   * - 3
+     - Beat 300 is on the stream port with ``axis_tready`` low when a core
+       reset resets both sides of the stream FIFO. ``axis_tvalid`` falls
+       without a handshake and the frame never gets its ``axis_tlast``. An
+       ``out_clk`` reset alone leaves the reader in mid-frame with no
+       ``axis_tuser`` to follow.
+     - serious
+     - The stream ports and the FIFO's ``out_clk`` side are reset by
+       ``out_rst_n`` only. After a core reset the held beat stays and the
+       frame is completed with zero beats up to its ``axis_tlast``. After an
+       ``out_clk`` reset the reader restarts at the next frame's first beat.
+     - ``+test=core_reset``, ``+test=cfg_out_reset``
+   * - 4
+     - A count of 0 implies a sum of 0 and so D = 0. The rule that count 0
+       gives 0 and the rule that D <= 0 gives 65535 then disagree for every
+       dark pixel.
+     - serious
+     - A count of 0 gives 0 whatever D is. Only a nonzero count with D <= 0
+       gives 65535.
+     - ``tests/test_model.py``, ``+test=flux_edges``
+   * - 5
+     - A conversion limit of 560 cycles rejects one lane per quadrant, which
+       needs 1024 cycles for the reads alone.
+     - serious
+     - The limit is ``1024/LANES + 48`` cycles, checked from the bench
+       figures ``convert_cycles`` and ``lanes``.
+     - sign-off goal on ``+test=workload``
+   * - 6
+     - A 98 x 98 um partition with four 16.72 x 42 um banks leaves 6,795 um2
+       for cells, which 22,000 cells (about 2,600 um2 with 3,000 scan flops)
+       fill to 38%, far from 56%.
+     - serious
+     - The outline is about 7,600 um2 (87 x 87 um for example) and is set
+       from the synthesized cell area and the growth from scan, clock tree
+       and repair. The die is about 241 x 190 um.
+     - floorplan check in CI (utilization), placement runs in ``runs/``
+   * - 7
+     - A counter clear written while a quadrant is shut is lost, and the
+       counts of a shut quadrant cannot advance.
+     - minor
+     - A clear is held in the top until the quadrant's gate next opens. A
+       shut quadrant's counters read as they were when its gate closed.
+     - ``+test=enables``
+   * - 8
+     - The partition latency window of 150 to 230 ps spreads 80 ps, the whole
+       skew limit of a partition, and the block window takes the whole
+       100 ps. The gate's clock leads the enable flop's by about 270 ps with
+       derate, not 200 ps.
+     - minor
+     - Partition pin to flops 170 to 230 ps. All core and cfg flops within
+       320 to 400 ps (cfg at most 350 ps). Gate enable budget 941 ps less
+       270 ps.
+     - clock report from the routed databases
+   * - 9
+     - The frame strobe budget of 443 ps leaves out the scan flop's setup
+       (24 to 37 ps at SS) and the 5% derate.
+     - minor
+     - About 390 ps from the port to the first flop's D input.
+     - slack of the strobe inputs at SS
+   * - 10
+     - After a core reset in mid-frame the sensor goes on sending the
+       interrupted frame. Old events, up to 16 per FIFO plus those processed
+       during the 32-cycle gate hold, enter the next frame and add a false
+       interval.
+     - serious
+     - After a core reset the gates stay open in WAIT and ``ctl_flush``
+       makes each partition discard events without touching a pixel until
+       the first ``frame_start``. The flush ends in the cycle after
+       ``frame_start`` is registered, before a new event can cross the FIFO.
+     - ``+test=core_reset``
+   * - 11
+     - With all four quadrants disabled no partition converts, so the
+       sequencer would hang in CONVERT waiting for ``res_valid``, or stream
+       an old frame.
+     - serious
+     - The sequencer steps the frame writer itself and writes a full frame
+       of zeros.
+     - ``+test=enables``
+   * - 12
+     - A core reset alone sets the stream FIFO's write pointer to 0 and leaves
+       its read pointer where it was, so stale entries are sent as the next
+       frame.
+     - serious
+     - Only the port registers and the beat counter are on ``out_rst_n``
+       alone. A core reset also clears the FIFO read pointer by a handshake
+       that finishes before either side uses the FIFO again.
+     - ``+test=core_reset``
+
+The read-modify-write pipeline showed no fault. Forwarding at distances 1
+and 2, the stall at distance 3, the issue-to-write-back count of 4 and the
+worst-case issue rate of one event per two cycles (531 M events/s against
+400 M events/s) were worked cycle by cycle and close. ``+test=hazards`` shows
+each of these cases.

@@ -1,0 +1,881 @@
+Canopus-FLX interface
+=====================
+
+Canopus-FLX takes photon events from the four 32x32 quadrants of the sensor
+tier, keeps a running state for each of the 4096 pixels and turns it into a
+16-bit flux for every pixel at the end of each frame. Finished frames leave on
+a 64-bit AXI4-Stream port. Settings, status and counters are reached over
+AXI4-Lite. This document gives what is seen at the ports of the top level
+(``flx_top``) and of the quadrant partition (``flx_quadrant``), and it is the
+reference from which the testbench is written. ``LANES`` is the number of
+divider lanes per quadrant, a constant of ``flx_pkg`` (2 as planned, 1 or 4
+accepted). Every figure that depends on it is given as a formula.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 941 ps
+     - Partitions, sequencer, frame buffer, stream FIFO write side.
+   * - ``cfg_clk``
+     - 1882 ps
+     - Half the rate of ``core_clk`` and edge-aligned with it. Every
+       ``cfg_clk`` rising edge is also a ``core_clk`` rising edge.
+   * - ``evt_clk_n``
+     - 2500 ps
+     - Event ports of quadrants 0 and 1. Asynchronous to every other clock.
+   * - ``evt_clk_s``
+     - 2500 ps
+     - Event ports of quadrants 2 and 3. Asynchronous to every other clock.
+   * - ``out_clk``
+     - 2500 ps
+     - Stream port. Asynchronous to every other clock.
+
+Each clock has its own active-low reset port. A reset port may change at any
+time, since it is synchronized inside its own domain. Every flop of the design
+has a synchronous reset. In scan shift every clock runs at 10 ns and
+``scan_en`` is 1. In functional mode ``scan_en`` must be 0.
+
+Top-level ports
+---------------
+
+All events, strobes and AXI signals are sampled on the rising edge of their
+clock, and every output changes only after a rising edge of its clock.
+
+.. list-table:: Clocks, resets and frame strobes
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``, ``cfg_clk``, ``evt_clk_n``, ``evt_clk_s``, ``out_clk``
+     - in
+     - 1
+     -
+     - The five clocks above.
+   * - ``core_rst_n``, ``cfg_rst_n``, ``evt_n_rst_n``, ``evt_s_rst_n``, ``out_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the domain of the same name, active low.
+   * - ``frame_start``
+     - in
+     - 1
+     - ``core_clk``
+     - One-cycle pulse at the start of a sensor frame. Every cycle in which
+       it is 1 counts as one strobe.
+   * - ``frame_end``
+     - in
+     - 1
+     - ``core_clk``
+     - One-cycle pulse at the end of a sensor frame, after its last event.
+
+.. list-table:: Event ports (q = 0, 1, 2, 3)
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``q<q>_evt_valid``
+     - in
+     - 1
+     - ``evt_clk_n`` (q = 0, 1), ``evt_clk_s`` (q = 2, 3)
+     - One event in this cycle. There is no backpressure.
+   * - ``q<q>_evt_addr``
+     - in
+     - 10
+     - as above
+     - Pixel address within the quadrant, 0 to 1023. The design uses it as
+       an index only. Its mapping to rows and columns is the sensor tier's.
+   * - ``q<q>_evt_time``
+     - in
+     - 16
+     - as above
+     - Timestamp of the photon in the sensor's time units, wrapping at 2^16.
+
+.. list-table:: Stream port
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``axis_tdata``
+     - out
+     - 64
+     - ``out_clk``
+     - Four fluxes of one beat (see `Stream order`_).
+   * - ``axis_tvalid``
+     - out
+     - 1
+     - ``out_clk``
+     - A beat is presented. Once 1, it stays 1 and ``axis_tdata``,
+       ``axis_tuser`` and ``axis_tlast`` stay unchanged until the beat is
+       taken, through a reset of any other domain too.
+   * - ``axis_tuser``
+     - out
+     - 1
+     - ``out_clk``
+     - 1 on the first beat of a frame only.
+   * - ``axis_tlast``
+     - out
+     - 1
+     - ``out_clk``
+     - 1 on the last beat (beat 1023) of a frame only.
+   * - ``axis_tready``
+     - in
+     - 1
+     - ``out_clk``
+     - The receiver takes the beat in a cycle with ``axis_tvalid`` and
+       ``axis_tready`` both 1. It may be 0 for any length of time.
+
+.. list-table:: Register access (AXI4-Lite slave)
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``axil_awaddr``, ``axil_awvalid``, ``axil_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``cfg_clk``
+     - Write address channel. Byte address. Bits [1:0] are ignored.
+   * - ``axil_wdata``, ``axil_wstrb``, ``axil_wvalid``, ``axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``cfg_clk``
+     - Write data channel. A byte whose strobe is 0 is not written.
+   * - ``axil_bresp``, ``axil_bvalid``, ``axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``cfg_clk``
+     - Write response, 2'b00 OKAY or 2'b10 SLVERR.
+   * - ``axil_araddr``, ``axil_arvalid``, ``axil_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``cfg_clk``
+     - Read address channel. Bits [1:0] are ignored.
+   * - ``axil_rdata``, ``axil_rresp``, ``axil_rvalid``, ``axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``cfg_clk``
+     - Read data channel, 2'b00 OKAY or 2'b10 SLVERR.
+
+.. list-table:: Scan
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - Scan shift enable. Also holds every regional clock gate open.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS`` (24)
+     - each chain's own
+     - Chain inputs and outputs, numbered as in the integration notes. Tied
+       to 0 in the RTL and connected by scan insertion.
+
+The AXI4-Lite slave has one write and one read in flight at most. AW and W
+may come in either order or in the same cycle, and the write response follows
+both. The read and write channels are independent. A valid, once 1, is held
+with its payload until the ready, as AXI requires of both sides.
+
+Timing budgets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Delays count from the mean clock arrival at the port registers. The minimum
+input and output delay is 0 ns. Every port is driven by ``BUFx2_ASAP7_75t_R``
+and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``q*_evt_*``
+     - ``evt_clk_n``, ``evt_clk_s``
+     - 1.10 ns
+     -
+   * - ``axis_*``
+     - ``out_clk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``axil_*``
+     - ``cfg_clk``
+     - 850 ps
+     - 850 ps
+   * - ``frame_start``, ``frame_end``
+     - ``core_clk``
+     - 470 ps
+     -
+
+Partition ports
+---------------
+
+The partition ``flx_quadrant`` is placed four times (``u_quadrant0`` to
+``u_quadrant3``). Quadrants 0 and 1 get ``evt_clk_n`` and ``evt_n_rst_n``,
+quadrants 2 and 3 get ``evt_clk_s`` and ``evt_s_rst_n``, and each gets its
+own gated ``core_clk``. Every output comes straight from a flop, and every
+``ctl_*`` input is driven straight from a flop of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 12 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Gated ``core_clk`` from the partition's own regional gate.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - Core reset, already synchronous. All four partitions get it from
+       one register of the top.
+   * - ``evt_clk``
+     - in
+     - 1
+     -
+     - ``evt_clk_n`` or ``evt_clk_s``.
+   * - ``evt_rst_n``
+     - in
+     - 1
+     - async
+     - The raw event reset port. The partition synchronizes it itself.
+   * - ``evt_valid``, ``evt_addr``, ``evt_time``
+     - in
+     - 1, ``ADDR_W`` (10), ``TIME_W`` (16)
+     - ``evt_clk``
+     - Events, as at the top's event ports.
+   * - ``ctl_enable``
+     - in
+     - 1
+     - ``core_clk``
+     - Quadrant enable for the current frame. It is synchronized into
+       ``evt_clk``, and while the synchronized value is 0 the FIFO write
+       side discards events without counting them. It changes only in the
+       gap between ``frame_end`` and ``frame_start``.
+   * - ``ctl_flush``
+     - in
+     - 1
+     - ``core_clk``
+     - While 1, the issue stage pops events and discards them with no bank
+       access and no count.
+   * - ``ctl_dead_time``
+     - in
+     - ``DEAD_W`` (16)
+     - ``core_clk``
+     - Dead time, stable from the ``ctl_convert`` pulse until ``sts_done``.
+   * - ``ctl_convert``
+     - in
+     - 1
+     - ``core_clk``
+     - One-cycle pulse that starts conversion. Sent only while ``sts_idle``
+       is 1.
+   * - ``ctl_clear``
+     - in
+     - 1
+     - ``core_clk``
+     - One-cycle pulse that clears ``sts_events``, ``sts_stalls`` and
+       ``sts_drops``.
+   * - ``sts_idle``
+     - out
+     - 1
+     - ``core_clk``
+     - The FIFO read side sees the FIFO empty, no event is in the pipeline
+       and no conversion runs.
+   * - ``sts_done``
+     - out
+     - 1
+     - ``core_clk``
+     - One-cycle pulse in the cycle after the valid array is cleared at the
+       end of conversion.
+   * - ``sts_events``
+     - out
+     - ``COUNTER_W`` (32)
+     - ``core_clk``
+     - Events issued into the pipeline (not flushed, not discarded, not
+       dropped). Wraps at 2^32.
+   * - ``sts_stalls``
+     - out
+     - 32
+     - ``core_clk``
+     - Issue cycles lost to a bank conflict. Wraps at 2^32.
+   * - ``sts_drops``
+     - out
+     - 32
+     - ``core_clk``
+     - Events dropped at a full FIFO. Wraps at 2^32.
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - One result group in this cycle.
+   * - ``res_index``
+     - out
+     - ``INDEX_W`` (10 - log2 ``LANES``)
+     - ``core_clk``
+     - Group k, holding pixels ``LANES*k`` to ``LANES*k + LANES-1``.
+   * - ``res_flux``
+     - out
+     - ``LINK_W`` (16 ``LANES``)
+     - ``core_clk``
+     - Bits ``[16*i +: 16]`` hold the flux of pixel ``LANES*k + i``.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 5, 5
+     - each chain's own
+     - Chain 0 holds the ``evt_clk`` flops, chains 1 to 4 the ``core_clk``
+       flops. ``scan_out`` is tied to 0 in the RTL.
+
+During conversion ``res_valid`` is 1 for exactly ``1024/LANES`` consecutive
+cycles, with ``res_index`` counting from 0 up by one, never stalled. The
+latency from ``ctl_convert`` to the first ``res_valid`` is a constant of the
+design and at most 40 core cycles. All enabled partitions therefore deliver
+the same index in the same cycle.
+
+Pixel state and flux
+--------------------
+
+Pixel p of a quadrant lives in bank ``p[1:0]`` at word ``p[9:2]``. A word holds
+the last timestamp in bits [15:0], the interval sum in [45:16] (30 bits) and
+the count in [59:46] (14 bits). Bits [63:60] are 0. A valid bit per pixel marks
+the words written in the current frame, and a word whose bit is clear reads
+as zero.
+
+Events of one quadrant update the pixel words in the order in which they were
+sampled at the event port, whatever the pipeline does with them:
+
+- The first photon of a pixel in a frame (valid bit clear) stores its
+  timestamp with sum 0 and count 0, and sets the valid bit.
+- Each later photon adds the interval ``(time - last) mod 2^16`` to the sum and
+  1 to the count, and stores its timestamp.
+- Once the count is 16383 the word is frozen. Later photons change nothing,
+  not even the timestamp, so the sum stays below 2^30 (16383 x 65535 is less
+  than 2^30). They are still counted in ``sts_events``.
+
+At conversion each pixel's flux is computed from its count, its sum and the
+dead time of the frame. With ``D = sum - count * dead_time`` as a signed value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Flux
+   * - count = 0 (dark pixel, single-photon pixel, or valid bit clear)
+     - 0, whatever D is
+   * - count > 0 and D <= 0
+     - 65535
+   * - count > 0 and D > 0
+     - ``min(floor(count * 2^16 / D), 65535)``
+
+When the last result has left, the valid bits of the quadrant are cleared in
+one cycle, so every frame starts from an empty state. The reference model
+``model/flx_model.py`` implements these rules bit for bit.
+
+Register map
+------------
+
+Registers are 32 bits wide at 12-bit byte offsets. Bits not listed read as 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 14 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x464C5801
+     - Identification.
+   * - 0x004
+     - PARAMS
+     - RO
+     - ``LANES``
+     - [7:0] divider lanes per quadrant.
+   * - 0x008
+     - ENABLE
+     - RW
+     - 0x0000000F
+     - [3:0] quadrant enables for the next frame.
+   * - 0x00C
+     - DEAD_TIME
+     - RW
+     - 0
+     - [15:0] dead time in timestamp units.
+   * - 0x010
+     - STATUS
+     - RO
+     - 0x00001F00
+     - [1:0] state (0 WAIT, 1 RUN, 2 DRAIN, 3 CONVERT), [4] buffer 0 full,
+       [5] buffer 1 full, [6] index of the buffer being read, [7] a buffer is
+       being read, [11:8] enables in force, [12] flush active.
+   * - 0x014
+     - CLEAR
+     - WO
+     -
+     - Writing 1 to bit q (0 to 3) clears quadrant q's counters. Bit 4
+       clears FRAMES, OVERRUNS and STROBE_ERRORS. Reads return 0 with OKAY.
+   * - 0x018
+     - FRAMES
+     - RO
+     - 0
+     - Frames written to a buffer. Wraps at 2^32.
+   * - 0x01C
+     - OVERRUNS
+     - RO
+     - 0
+     - Frames discarded for want of a free buffer. Wraps at 2^32.
+   * - 0x020
+     - STROBE_ERRORS
+     - RO
+     - 0
+     - [15:0] early ``frame_start`` count, [31:16] late ``frame_end`` count.
+       Each half saturates at 0xFFFF.
+   * - 0x024
+     - CONVERT_CYCLES
+     - RO
+     - 0
+     - Core cycles of the last conversion, from the ``ctl_convert`` pulse to
+       the write of frame word 511.
+   * - 0x100 + 0x10 q
+     - EVENTS_q
+     - RO
+     - 0
+     - ``sts_events`` of quadrant q.
+   * - 0x104 + 0x10 q
+     - STALLS_q
+     - RO
+     - 0
+     - ``sts_stalls`` of quadrant q.
+   * - 0x108 + 0x10 q
+     - DROPS_q
+     - RO
+     - 0
+     - ``sts_drops`` of quadrant q.
+
+A read of an unmapped offset returns 0 with SLVERR. A write to an unmapped or
+read-only offset changes nothing and returns SLVERR. Writes to ENABLE,
+DEAD_TIME and CLEAR return OKAY, whatever the strobes.
+
+CONVERT_CYCLES is loaded by every conversion, including one without a free
+buffer, in which case it counts to the cycle in which word 511 would have been
+written. It must not exceed ``1024/LANES + 48`` (560 at two lanes), and the
+testbench prints it from the workload run as ``FIGURE convert_cycles N``.
+
+A counter clear takes effect within 8 core cycles of the write's W and AW
+handshakes when the target is running. A read whose AR handshake comes at
+least 4 ``cfg_clk`` cycles after the write's B handshake therefore returns
+the cleared value, plus any counts since. A quadrant's counters are clocked
+by its gated clock, so while its gate is closed they keep the values they had
+when it closed, and a clear of that quadrant is held until the gate next opens
+for any reason. Reads return the old values until then. The clear lands
+before the first event of the frame in which the gate opens is counted.
+
+``DROPS_q`` is exact as long as fewer than 16 drops happen while the
+quadrant's gate is closed, since the drop count crosses from ``evt_clk`` as a
+4-bit Gray code.
+
+Frame sequencing
+----------------
+
+The sequencer runs in ``core_clk`` with four states, and enters WAIT after a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Behaviour
+   * - WAIT
+     - No frame. The gates of the quadrants are closed, except after a core
+       reset (see `Core reset`_). ``frame_start`` moves to RUN.
+   * - RUN
+     - Events of every enabled quadrant are accepted and update the pixel
+       state. ``frame_end`` moves to DRAIN and samples ENABLE and DEAD_TIME.
+   * - DRAIN
+     - 16 cycles for events still crossing a FIFO, then a wait for
+       ``sts_idle`` of every quadrant enabled in the frame. The sequencer
+       then takes a free buffer, or none, and pulses ``ctl_convert`` to the
+       enabled quadrants in one cycle.
+   * - CONVERT
+     - The frame writer fills the buffer. When word 511 is written, or with
+       no free buffer when it would have been written, the buffer goes to the
+       reader and the sequencer returns to WAIT.
+
+Settings are sampled at the ``frame_end`` that ends RUN. The dead time sampled
+there is used by that frame's conversion. The enables sampled there apply to
+the next frame, and ``ctl_enable`` of each quadrant changes in that cycle, so
+the new value reaches the event side in the gap in which the sensor is silent.
+A frame that follows a core reset runs with all four quadrants enabled,
+whatever ENABLE holds. STATUS [11:8] shows the enables in force.
+
+A quadrant disabled in a frame gets no ``ctl_convert``, its gate stays closed
+and its fluxes in that frame are 0. With no quadrant enabled the sequencer
+steps the frame writer itself and writes a full frame of zeros, which counts
+in FRAMES like any other frame.
+
+The two buffers are used in turn, starting with buffer 0 after a core reset.
+A buffer is free once the reader has taken its last word. When the buffer
+next in turn is not free the frame is an overrun. Its conversion still runs
+and clears the pixel state, OVERRUNS counts it, FRAMES does not, and the turn
+stays where it was. The reader sends full buffers in the order in which they
+were written.
+
+Sensor timing rules
+~~~~~~~~~~~~~~~~~~~
+
+The sensor, or the testbench in its place, must keep these rules. Times are
+counted between the sampling edges of the signals concerned.
+
+- The last event of a frame is sampled no later than the ``core_clk`` edge
+  that samples ``frame_end``.
+- The first event of a frame is sampled at least 4 ``core_clk`` cycles
+  (3.76 ns) after the edge that samples ``frame_start``. The flush that
+  follows a core reset ends in the cycle after ``frame_start`` is registered,
+  and a new event needs at least two more cycles to cross the FIFO, so
+  4 cycles leave one cycle of margin.
+- No event is sent between ``frame_end`` and the point 4 cycles after the
+  next ``frame_start``.
+- ``frame_start`` comes at least ``1024/LANES + 104`` core cycles after
+  ``frame_end``, so that the sequencer is back in WAIT.
+
+The minimum gap from ``frame_end`` to ``frame_start`` is the worst case of
+drain and conversion:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - ``frame_end`` input register
+     - 1
+   * - DRAIN wait for events still crossing a FIFO
+     - 16
+   * - events still in a FIFO, at most 16 (its depth), at one issue every
+       2 cycles in the worst case of one stall each
+     - 32
+   * - issue to write-back of the last event
+     - 4
+   * - ``sts_idle`` register, then the ``ctl_convert`` pulse
+     - 2
+   * - conversion, ``ctl_convert`` to frame word 511
+     - ``1024/LANES + 48``
+   * - return to WAIT
+     - 1
+   * - total
+     - ``1024/LANES + 104``
+
+This gives 1128 cycles (1061.4 ns) at one lane, 616 cycles (579.7 ns) at two
+and 360 cycles (338.8 ns) at four.
+
+The stream sends a frame in 1024 ``out_clk`` cycles (2.56 us) at best. A
+frame period shorter than that for long, or ``axis_tready`` held low, fills
+both buffers and leads to overruns.
+
+Frame buffer and stream order
+-----------------------------
+
+Frame word w (0 to 511) is 128 bits wide and holds eight fluxes: bits
+``[16*(2q+j) +: 16]`` hold the flux of quadrant q, pixel ``2w + j``
+(j = 0, 1). The fluxes of a quadrant disabled in that frame are 0. Buffer b
+(0, 1) keeps word w in macro ``fb<b>_even`` when w is even and ``fb<b>_odd``
+when w is odd, at address ``w >> 1``.
+
+Stream order
+~~~~~~~~~~~~
+
+A frame is sent as 1024 beats in order of w. Beat ``2w`` carries bits [63:0]
+of word w and beat ``2w + 1`` carries bits [127:64].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Beat
+     - ``[15:0]``
+     - ``[31:16]``
+     - ``[47:32]``
+     - ``[63:48]``
+   * - ``2w``
+     - q0 pixel 2w
+     - q0 pixel 2w+1
+     - q1 pixel 2w
+     - q1 pixel 2w+1
+   * - ``2w + 1``
+     - q2 pixel 2w
+     - q2 pixel 2w+1
+     - q3 pixel 2w
+     - q3 pixel 2w+1
+
+``axis_tuser`` is 1 on beat 0 and ``axis_tlast`` on beat 1023. Frames follow
+one another in the order in which they were written, and a frame lost to an
+overrun leaves no beat.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two events of one quadrant on one pixel issued 1 cycle apart
+     - The later one takes the earlier one's result by forwarding into the
+       accumulate stage. No stall.
+   * - Two events on one pixel issued 2 cycles apart
+     - Forwarding into the read stage. No stall.
+   * - Two events on one pixel 3 cycles apart
+     - The earlier one is being written in the cycle in which the later one
+       would be issued, in the same bank, so the issue stalls one cycle and
+       the later one reads the written word. One stall is counted.
+   * - An issue (read) in the cycle of a write-back to the same bank, other
+       pixel
+     - The issue stalls one cycle and one stall is counted. The banks are
+       single-port.
+   * - Any of the four cases above
+     - The pixel words are exactly those of processing the events one after
+       the other in arrival order. The number of stalls depends on the
+       arrival timing across the FIFO, so only the pixel words and
+       ``sts_events`` are predictable, not ``sts_stalls``.
+   * - Events of different quadrants
+     - Independent. Their order across quadrants is free.
+   * - AXI4-Lite read and write of one register in one cycle
+     - The read returns the old value, and the write takes effect.
+   * - Counter increment and its clear in one cycle
+     - The counter reads 0 afterwards. The clear wins.
+   * - Write to ENABLE or DEAD_TIME in the cycle in which ``frame_end`` is
+       sampled
+     - The sequencer samples the old value.
+   * - ``frame_start`` in DRAIN or CONVERT
+     - Held pending, not counted. On its return to WAIT the sequencer spends
+       one cycle in WAIT and enters RUN. Events must still respect the gap
+       rule above.
+   * - ``frame_start`` while one is pending, or in RUN
+     - Ignored. The early count in STROBE_ERRORS goes up by one.
+   * - ``frame_end`` in WAIT, DRAIN or CONVERT
+     - Ignored. The late count goes up by one.
+   * - ``frame_start`` and ``frame_end`` in one cycle
+     - Each is judged by the state in that cycle, by the two rules above.
+       In WAIT the frame starts and the ``frame_end`` is late. In RUN the
+       frame ends and the ``frame_start`` is early.
+   * - Frame writer and stream reader
+     - Never on one buffer. The writer takes only a free buffer.
+   * - Stream FIFO full
+     - The reader waits. No beat is lost.
+
+Resets
+------
+
+A reset port is asserted by driving it to 0 and released by driving it to 1.
+While the logic behind a port is in reset, that port accepts no transfer:
+events are discarded without being counted, the AXI4-Lite ready and valid
+outputs are 0, ``axis_tvalid`` is 0, and frame strobes are ignored without
+being counted. Each domain may be reset alone, or together with any others in
+any order and overlap.
+
+Core reset
+~~~~~~~~~~
+
+A reset of ``core_rst_n`` alone returns the core domain to its reset state:
+
+- The sequencer enters WAIT with no pending strobe. The enables in force are
+  0xF, both buffers are free, the reader is idle, buffer 0 is next in turn,
+  and FRAMES, OVERRUNS, STROBE_ERRORS and CONVERT_CYCLES are 0. A frame in
+  any state is abandoned, and frames waiting in a full buffer are lost.
+- Each partition clears its valid bits, its pipeline and its counters. Every
+  regional gate opens. A clear held for a closed gate is dropped.
+- Both sides of each event FIFO are reset. Events sent during the reset are
+  discarded without being counted.
+- After the reset every gate stays open in WAIT and ``ctl_flush`` is 1
+  (STATUS [12]). Every event that arrives is popped and discarded, with no
+  pixel access and no count, until the first ``frame_start``. ``ctl_flush``
+  falls in the cycle after that ``frame_start`` is registered. This removes
+  the events that the sensor goes on sending for an interrupted frame. Its
+  ``frame_end`` then comes in WAIT and is counted as late.
+- The stream port is not reset. A beat held on the port stays until taken.
+  When the reset falls in the middle of a frame, the frame is finished on the
+  stream: after it, at most 6 more of the frame's own beats are sent, in
+  order, and every later beat up to beat 1023 (with ``axis_tlast``) is zero.
+  The stream FIFO is emptied by a handshake: the core reset is synchronized
+  into ``out_clk``, the read side clears its pointer and acknowledges, and
+  the write side stays in reset until the acknowledgement returns. The next
+  frame then starts at its own beat 0 with ``axis_tuser``. When the reset
+  falls between frames, no beat is sent for the lost frames.
+- ENABLE and DEAD_TIME keep their values. The AXI4-Lite port keeps working,
+  and a read of a core register during the reset returns either its old value
+  or its reset value.
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+A reset of ``cfg_rst_n`` alone returns ENABLE to 0xF and DEAD_TIME to 0 and
+idles both AXI4-Lite channels. A transaction whose response is still pending
+is lost, and whether its write took effect is not defined, so the master must
+be reset with it. The sequencer, the counters, the enables in force and the
+stream are not affected. The next ``frame_end`` samples the reset values
+unless they have been written again.
+
+Event resets
+~~~~~~~~~~~~
+
+A reset of ``evt_n_rst_n`` alone acts on quadrants 0 and 1, and one of
+``evt_s_rst_n`` alone on quadrants 2 and 3, in the same way:
+
+- Both sides of the event FIFO are reset. Events in the FIFO and events sent
+  during the reset are discarded without being counted.
+- An event already issued completes normally. The pixel state, EVENTS and
+  STALLS are not affected. DROPS keeps its value, and the reset adds nothing
+  to it.
+- The quadrant's gate is held open during the reset and for 32 core cycles
+  after its release has reached the top, whether the quadrant is enabled or
+  not and in every sequencer state. The FIFO read side is behind that gate.
+- The sequencer is not affected. A frame in RUN goes on with the events
+  accepted after the reset, and DRAIN sees an empty FIFO.
+
+Stream reset
+~~~~~~~~~~~~
+
+A reset of ``out_rst_n`` alone clears the stream port registers, the beat
+counter and the stream FIFO (the write side by a handshake, as for the core
+reset). ``axis_tvalid`` falls within 3 ``out_clk`` edges of the reset, with
+no handshake, since the receiver is reset with it.
+The frame on the port and the frame being read from a buffer, which may be one
+frame, are dropped, and their buffer is freed. A frame waiting in a full
+buffer whose reading has not started is kept. The stream restarts with beat 0
+of the next frame, with ``axis_tuser``. Nothing in the core or configuration
+domain is affected apart from the reader and the freed buffer.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every synchronizer that a reset must pass samples the asserted level
+cleanly when the level lasts two periods of the sampling clock, since one of
+the sampling edges then lies at least half a period from both transitions.
+A synchronizer output stays low at least one period less than its input. The
+chains that each reset must pass while asserted are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Reset
+     - Longest chain
+     - Needed
+   * - ``core_rst_n``
+     - Top synchronizer (2 core periods). Its register output, low one core
+       period less than the port, must then be sampled by each partition's
+       event-side synchronizer and by the stream FIFO's ``out_clk``
+       synchronizer (2 periods of 2.5 ns each). The gate-enable flops reset
+       to open, so the partitions see the reset from the next edge.
+     - 2 x 2.5 + 0.941 = 5.94 ns
+   * - ``evt_n_rst_n``, ``evt_s_rst_n``
+     - Partition ``evt_clk`` synchronizer (2 x 2.5 = 5 ns). On the core side
+       the top's synchronizer takes up to 3 edges, the gate-enable flop 1
+       and the gate 1, after which the partition's core-side synchronizer
+       needs 2 more edges of its gated clock: 7 core periods.
+     - 7 x 0.941 = 6.59 ns
+   * - ``cfg_rst_n``
+     - Configuration synchronizer, 2 cfg periods.
+     - 2 x 1.882 = 3.76 ns
+   * - ``out_rst_n``
+     - Stream synchronizer (2 x 2.5 = 5 ns), whose output, low one period
+       less, must be sampled by the core side of the stream FIFO handshake
+       (2 core periods).
+     - 5 ns
+
+The release needs no length, since the design counts it out itself: the
+32-cycle gate hold covers the partition's own core-side release, which comes
+at most 3 ``evt_clk`` and 3 ``core_clk`` cycles (10.3 ns, 11 core cycles)
+after the port rises, and the stream FIFO's write side waits for the
+acknowledgement.
+
+Every reset must be held low for at least 10 ns, which covers the longest
+chain (6.59 ns) with margin and is a whole number of the slowest clock's
+cycles. In cycles of each clock, rounded up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Minimum
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``evt_clk_n``, ``evt_clk_s``
+     - ``out_clk``
+   * - 10 ns, every reset
+     - 11 cycles
+     - 6 cycles
+     - 4 cycles
+     - 4 cycles
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer may be offered in the first cycle after a reset port rises. The
+outcome is defined as follows, counting edges of the port's own clock after
+the rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - First transfers
+   * - ``core_rst_n``
+     - A strobe on edges 1 and 2 is ignored and not counted. A strobe from
+       edge 8 on is taken. In between either may happen. The AXI4-Lite port
+       is not affected.
+   * - ``evt_n_rst_n``, ``evt_s_rst_n``
+     - Events on edges 1 and 2 are discarded. Events from edge 10 on are
+       accepted. In between, each event is either accepted or discarded
+       without a count, and the accepted ones keep their order.
+   * - ``cfg_rst_n``
+     - A request offered on edge 1 or later is accepted once the port leaves
+       reset, within 4 ``cfg_clk`` edges, and completes normally.
+   * - ``out_rst_n``
+     - ``axis_tvalid`` stays 0 at least until edge 3. The first beat after
+       the reset is beat 0 of a frame.

@@ -1,0 +1,478 @@
+Canopus-FLX specification
+=========================
+
+Canopus-FLX estimates photon flux for a stacked 64x64 SPAD imager and sits in
+the imager's logic tier. Each of the four 32x32 quadrants of the sensor feeds
+one quadrant partition, which keeps a running state for each of its 1024
+pixels and turns it into a 16-bit flux at the end of every frame. The top
+level gathers the four result links into a ping-pong frame buffer, streams
+finished frames out over AXI4-Stream and is programmed over AXI4-Lite. The
+design is written in SystemVerilog and implemented in the ASAP7 kit with the
+project's own Yosys and OpenROAD flow. The ports, registers, stream order,
+reset behaviour and every rule that the testbench checks are given in the
+Canopus-FLX interface document (doc/interface.rst), and this document refers
+to it rather than repeat them.
+
+Function
+--------
+
+Event path
+~~~~~~~~~~
+
+An event carries a 10-bit pixel address, a 16-bit timestamp and a valid, on
+the event clock of its bond row, with no backpressure. It enters the
+partition's asynchronous FIFO of 16 entries (Gray pointers, two-stage
+synchronizers). A full FIFO drops the event and counts the drop in the event
+domain. The quadrant enable acts at the FIFO's write side through a
+synchronizer, so a disabled quadrant discards its events there, uncounted, and
+nothing is left waiting behind a closed clock gate.
+
+The read side issues one event per core cycle into a read-modify-write
+pipeline over four 256x64 banks. Pixel p lives in bank ``p[1:0]`` at word
+``p[9:2]``, and a 1024-bit flop array marks the words written in the current
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - issue
+     - Pop one event, choose its bank and present the read. Stall one cycle
+       if the write stage writes the same bank in this cycle.
+   * - read
+     - Bank mux of the SRAM output, valid bit, forward from the write-stage
+       register when it holds the same pixel, register.
+   * - accumulate
+     - Forward from the write-stage register when it holds the same pixel,
+       wrapped interval, 30-bit add, count saturation, register.
+   * - write
+     - Write the word and set the valid bit.
+
+An older event on the same pixel is one stage ahead (forwarded into
+accumulate), two stages ahead (forwarded into read) or three stages ahead, in
+which case it is writing the same bank in the issue cycle and the issue
+stalls. No other hazard exists. An event goes from issue to write-back in 4
+core cycles, within the 5 that the architecture allows. Each write-back can
+block at most one issue cycle, so the issue rate is at least one event per 2
+core cycles, 531 M events/s at 1062.5 MHz, against at most 400 M events/s
+from the sensor.
+
+Conversion
+~~~~~~~~~~
+
+At frame end the sensor sends nothing until the next frame strobe. Once the
+FIFOs have drained, every enabled partition converts its state. It reads
+``LANES`` words a cycle, one from each of ``LANES`` banks, so a frame takes
+``1024/LANES`` cycles of reads (512 at the planned two lanes). Each divider
+lane computes ``D = sum - count * dead_time`` and the flux by the rule in the
+interface document. A lane forms the reciprocal of the normalized D from a
+table and one Newton-Raphson step, multiplies it by the count and corrects the
+quotient by one step (q x D compared with count x 2^16), so that the result is
+exact for every input. A lane is fully pipelined at one pixel per cycle with a
+fixed latency of at most 20 cycles, and conversion never stalls, so the
+enabled partitions deliver their results in lockstep. When the last result has
+left, the valid array is cleared in one cycle.
+
+The conversion time, from the ``ctl_convert`` pulse to the write of the last
+frame-buffer word, is held to ``1024/LANES + 48`` core cycles (1072, 560 and
+304 at one, two and four lanes). The 48 cycles cover the bank read, the
+divider latency and the frame writer.
+
+Frame buffer and readout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame writer packs the lockstep links into 128-bit words of eight fluxes,
+pixels ``2w`` and ``2w+1`` of the four quadrants, with zeros for a disabled
+quadrant. Each of the two buffers is a pair of 256x128 macros, one for even
+and one for odd words, so that four lanes can write both macros of a buffer
+in one cycle. The reader sends each word as two 64-bit beats through an
+asynchronous FIFO into ``out_clk``. The frame sequencer, the register file and
+the counters complete the top level.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 16 16 20
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+     - Signal layers
+   * - partition
+     - ``flx_quadrant``
+     - ``u_quadrant0`` to ``u_quadrant3``
+     - 22,000 each
+     - 4 x ``fakeram_256x64``
+     - M1 to M6
+   * - top
+     - ``flx_top``
+     - 1
+     - 12,000 own
+     - 4 x ``fakeram_256x128``
+     - M1 to M7
+
+The design holds 12,000 + 4 x 22,000 = 100,000 placed cells and 4 x 4 + 4 =
+20 macros. M8 and M9 carry power only. The partition is hardened once and
+placed four times: quadrant 0 at the north-west corner in R0, quadrant 1
+north-east in MY, quadrant 2 south-west in MX and quadrant 3 south-east in
+R180. Every SRAM, clock gate and synchronizer stands behind a wrapper module.
+The sizing parameter is ``LANES`` in ``flx_pkg``, and the top never overrides
+a parameter of the partition. The cell counts are the plan's estimates until
+synthesis gives them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 14 14 36
+
+   * - Clock
+     - Edge
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - west
+     - 941 ps
+     - 28.23 ps
+     - 8 ps
+     - partitions, sequencer, frame buffer, stream FIFO write side
+   * - ``cfg_clk``
+     - west
+     - 1882 ps
+     - 56.46 ps
+     - 8 ps
+     - AXI4-Lite register file
+   * - ``evt_clk_n``
+     - west
+     - 2500 ps
+     - 75 ps
+     - 8 ps
+     - event FIFO write side, quadrants 0 and 1
+   * - ``evt_clk_s``
+     - west
+     - 2500 ps
+     - 75 ps
+     - 8 ps
+     - event FIFO write side, quadrants 2 and 3
+   * - ``out_clk``
+     - west
+     - 2500 ps
+     - 75 ps
+     - 8 ps
+     - stream FIFO read side and stream ports
+
+Setup uncertainty is 3% of each period. ``cfg_clk`` is edge-aligned with
+``core_clk`` at half its rate, and paths between the two are timed as
+ordinary synchronous paths with no exception. A pulse from ``core_clk`` to
+``cfg_clk`` is held for two core cycles so that a ``cfg_clk`` edge sees it.
+``evt_clk_n``, ``evt_clk_s`` and ``out_clk`` are asynchronous to each other
+and to the other clocks, and every crossing with them is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Crossing
+     - Signals and method
+   * - ``evt_clk`` to ``core_clk``
+     - Event FIFO write pointer (Gray), the 4-bit Gray drop count, the
+       synchronized event reset. Two-stage ``flx_sync``.
+   * - ``core_clk`` to ``evt_clk``
+     - Event FIFO read pointer (Gray), ``ctl_enable``, the core reset and the
+       read side's out-of-reset level. Two-stage ``flx_sync``.
+   * - ``core_clk`` to ``out_clk``
+     - Stream FIFO write pointer (Gray), the core reset level that requests
+       the read pointer clear.
+   * - ``out_clk`` to ``core_clk``
+     - Stream FIFO read pointer (Gray), the acknowledgement of the clear, the
+       ``out_clk`` reset level.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock pin runs at
+10 ns (setup uncertainty 300 ps, hold 8 ps), ``scan_en`` is 1 and every
+regional clock gate is held open through its test enable. Each clock domain
+has chains of its own, so no chain needs a lockup latch. The design has full
+scan, and every flop has a synchronous reset.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, synchronized inside its
+domain by ``flx_reset_sync``. The top synchronizes ``core_rst_n`` once and
+drives each partition's ``core_rst_n`` from one register, so that all core
+logic leaves reset in the same cycle. Each partition synchronizes its own
+``evt_rst_n`` for its write side, and a reset of either side of an event FIFO
+resets both sides.
+
+A synchronous reset needs clock edges, and a partition behind a closed gate
+has none. The top therefore also synchronizes both event resets into
+``core_clk``, and holds a partition's gate open while any reset that reaches
+it is asserted and for 32 core cycles after. The gate-enable flops reset to
+open, and the frame-buffer gate is held open during a core reset in the same
+way. The partition's own core-side synchronizer of an event reset releases at
+most 3 ``evt_clk`` and 3 ``core_clk`` cycles (10.3 ns, 11 core cycles) after
+the port, well inside the 32 cycles.
+
+The stream FIFO's ``out_clk`` side and the stream ports are reset by
+``out_rst_n`` alone, so that a reset of another domain never drops
+``axis_tvalid`` without a handshake. After a core reset, the partitions flush
+every event until the first ``frame_start``, and the stream FIFO is emptied by
+a handshake. What each reset alone does at the ports, the minimum length of
+10 ns for every reset and its derivation are given in the interface document.
+
+Frame sequencing
+----------------
+
+The sequencer runs WAIT, RUN, DRAIN and CONVERT, and enters WAIT after reset.
+``frame_start`` starts a frame. ``frame_end`` samples the dead time for the
+conversion that follows and the enables for the next frame, and moves to
+DRAIN, where the sequencer waits 16 cycles for events still crossing a FIFO
+and then for every enabled partition to be idle. It then takes a free buffer,
+pulses ``ctl_convert`` to the enabled partitions and, when the frame writer
+has written the last word, hands the buffer to the reader. With no free
+buffer the results are discarded, the state is still cleared and an overrun
+is counted. With no quadrant enabled the sequencer steps the frame writer
+itself and writes a frame of zeros. Strobes out of turn are held or counted
+as the interface document states, together with the minimum gap of
+``1024/LANES + 104`` core cycles from ``frame_end`` to ``frame_start``.
+
+Floorplan
+---------
+
+The die holds the four partitions at its corners and a spine between them,
+with a margin of 2 um to each die edge for the top's pins. Every size below is
+an estimate until the first synthesis and placement runs. The partition
+outline is then set again from the synthesized cell area.
+
+Utilization is the standard-cell area (taps included, fill and decap left
+out) over the core area less the macros. The partition outline follows from
+the cell count at 56%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 22,000 cells at about 0.11 um2
+     - 2,420 um2
+   * - growth from scan, clock tree and repair, about 10%
+     - 2,660 um2
+   * - placement area at 56% (2,660 / 0.56)
+     - 4,750 um2
+   * - four ``fakeram_256x64`` banks (4 x 16.72 x 42 um)
+     - 2,809 um2
+   * - partition core area
+     - about 7,560 um2, for example 87 x 87 um
+
+The banks stand in two facing columns on the outer side of the partition,
+each two banks high (2 x 42 = 84 um of the 87 um height), with the
+read-modify-write pipeline between their pins, the event FIFO at the event
+pins and the divider lanes toward the link pins. Each SRAM input needs room
+for about five hold buffers. The outline may grow taller if the bank columns
+need it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - Size
+     - Derivation
+   * - partition
+     - 87 x 87 um
+     - above
+   * - channel between the two partitions of a column
+     - 12 um, at mid-height
+     - the limit for a plain channel
+   * - spine
+     - about 60 um wide, full die height
+     - two macro columns of 16.72 um, a 20 um logic strip and halos
+   * - die width
+     - about 241 um
+     - 2 + 87 + about 63 + 87 + 2, with the spine and its gaps
+   * - die height
+     - 190 um
+     - 2 + 87 + 12 + 87 + 2
+
+Each spine column holds two ``fakeram_256x128`` (16.72 x 84 um) stacked with
+a gap in line with the channels, 2 x 84 + 12 = 180 um of the 186 um between
+the margins. The left column is placed in MY and the right in R0, so that
+every macro's pins face the logic strip. The macros block M1 to M4 only, so
+the partitions' inner-edge pins reach the strip over the macro columns on M6.
+Signals from the west edge reach the spine through the west channel, and the
+stream leaves through the east channel. Each partition carries its event pins
+on its outer edge toward the bond row, and on its inner edge ``core_clk`` at
+mid-height, ``evt_clk`` and ``evt_rst_n`` at the outer end, and the link,
+control, status and scan pins.
+
+Clock trunk
+-----------
+
+``core_clk`` enters at the west channel and runs as a buffered trunk of placed
+cells, on M6 and M7 with double width and spacing, to the die centre. There it
+splits as an H, about 50 um north and south in the logic strip, then west and
+east over the macro columns to the four partition pins. A regional gate
+(``flx_clock_gate``) stands at each partition tap (``u_gate_q0`` to
+``u_gate_q3``) and at the centre tap of the frame-buffer region
+(``u_gate_fb``). Each enable comes from one flop of the sequencer, placed
+beside its gate, with no logic after it. The top's own logic hangs on an
+ungated branch at the centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Latency at SS
+     - Plan
+     - Limit
+   * - ``core_clk`` port to each partition pin
+     - 150 ps, four pins within 20 ps
+     - pins within 20 ps
+   * - partition pin to its flops
+     - 170 to 230 ps
+     - 300 ps, skew 80 ps
+   * - ``core_clk`` port to any flop
+     - 320 to 400 ps
+     - 595 ps, skew 100 ps
+   * - ``cfg_clk`` port to its flops
+     - 320 to 350 ps
+     - 350 ps, skew 80 ps
+   * - ``evt_clk_n``, ``evt_clk_s``, ``out_clk``
+     - 330 ps at most, skew 60 ps
+     - 350 ps, skew 80 ps
+
+The partition window follows from the pin arrival: 150 + 170 = 320 ps to
+150 + 230 = 380 ps, inside the block window of 320 to 400 ps, with a skew of
+60 ps against the 80 ps allowed. The block window of 80 ps stays 20 ps inside
+the skew limit of 100 ps. The top's core and cfg flops land in the
+same window as the partition flops, so that the paths between ``cfg_clk`` and
+``core_clk`` see little skew.
+
+Timing budgets
+--------------
+
+Every budget below is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
+SRAM views are typical only, so sign-off derates them by 10%, and every figure
+that rests on them is an estimate.
+
+.. list-table:: SRAM read path (issue to read register)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ps
+   * - ``fakeram_256x64`` clock to output, 218 ps plus 10%
+     - 240
+   * - four-way bank mux
+     - 45
+   * - valid bit and forward mux
+     - 45
+   * - wire between the facing bank columns
+     - 80
+   * - read register setup and setup uncertainty
+     - 60
+   * - total
+     - 470 of 941
+
+.. list-table:: Add-and-forward loop (write-stage register to accumulate register)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ps
+   * - write-stage register clock to output
+     - 50
+   * - pixel compare and forward select
+     - 65
+   * - 16-bit wrapped interval
+     - 90
+   * - 30-bit add
+     - 130
+   * - count saturation and freeze mux
+     - 35
+   * - register setup and wire
+     - 50
+   * - total, closing in one cycle
+     - 420 of 913 (941 less 28 uncertainty)
+
+**Frame strobes.** The input delay of 470 ps leaves 941 - 470 = 471 ps. Less
+the setup uncertainty (28 ps), the setup of the scan flop that takes the
+strobe (24 to 37 ps at SS, 37 taken) and the 5% early derate on its capture
+clock (about 18 ps of 350 ps), about 390 ps remain from the port to the first
+flop's D input.
+
+**Gate enables.** Each enable flop sits on the ungated branch, with a clock
+arrival of up to 400 ps, while its gate at the partition tap gets the clock
+at about 150 ps. The 250 ps offset grows to about 270 ps with the 5% derate
+on the two branches after the common trunk. The gate must see its enable
+before its own clock edge of the next cycle, so the enable path has
+941 - 270 - 28 = 643 ps, less the gate's setup, for the flop's clock to output
+and the short wire to the gate. No timing exception is allowed on this path.
+
+**Partition port budgets.** The partition is timed on its own with port
+delays counted, like the top's, from the mean clock arrival at its port
+registers. They follow from the top's budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 30
+
+   * - Partition ports
+     - Clock
+     - Derivation
+     - Partition budget
+   * - ``evt_*``
+     - ``evt_clk``
+     - top input delay 1100 ps plus 150 ps for the top's input buffer and
+       the route from the edge to the partition's outer edge
+     - input 1250 ps, leaving 2500 - 75 - 1250 = 1175 ps inside
+   * - ``ctl_*``
+     - ``core_clk``
+     - 941 - 28 = 913 ps for a path between a top flop and a partition flop,
+       less 80 ps of skew between the two flop windows, split 400 ps for the
+       top (flop, strip and the M6 route over the macro column) and 433 ps
+       for the partition
+     - input 480 ps (400 + 80), leaving 433 ps inside
+   * - ``sts_*``, ``res_*``
+     - ``core_clk``
+     - the same split, the partition launching
+     - output 480 ps, leaving 433 ps inside
+   * - ``scan_*``
+     - every clock in ``shift``
+     - 10 ns less 300 ps, split evenly
+     - input and output 4.85 ns
+
+Power
+-----
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with the M6 straps
+as its power pins. The top adds M7, M8 and M9 straps over the whole die,
+joined to the partitions where its M7 straps cross their M6 pins. Supply bumps
+on M9 at a 40 um pitch for each rail, VDD and VSS staggered, are the only
+sources given to sign-off, each fed over the straps under its pad.
+
+The static drop is at most 3% per rail, 18.9 mV of 0.63 V. The drops of the two
+levels add along the path from bump to rail, so the limit is shared: 1%
+(6.3 mV) inside a partition, from its M6 pins to its rails, and 2% (12.6 mV)
+at the top, from the bumps to the partition pins and to the spine's own rails.
+The top gets the larger share because its grid carries the current of all
+four partitions and the spine, while a partition's grid carries only its own
+over short distances. SRAM power is taken as 3 mW for each 256x64 (12 mW a
+partition) and 5 mW for each 256x128 (20 mW for the spine). The logic's
+power comes from the activity of the workload run.
+
+Threshold voltage mix
+---------------------
+
+RVT is the base flavour, with LVT and SLVT where timing needs them. SLVT must
+stay at or below 28% of cells, and the plan leaves SLVT to repair, so that
+only the paths that need it get it.
