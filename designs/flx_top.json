@@ -112,7 +112,8 @@
   "model": "model/flx_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "flx_quadrant"
   ],
   "platform": "asap7",
   "flow": {

@@ -23,3 +23,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en low"
+
+# outside driver and load of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# events: the top's 1.10 ns and 0.15 ns of top input buffer and route
+[[timing.port]]
+name = "evt_valid"
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "evt_addr*"
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "evt_time*"
+input_ns = [0.0, 1.25]
+
+# control from top flops: 0.40 ns of top flop and route, 0.08 ns of skew between the flop windows
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.48]
+
+# core reset from the top's reset register, as control
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.48]
+
+# status and result link to top flops
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.48]
+
+# scan ports: the top's budget and its 0.40 ns route from the west edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.85]
+output_ns = [0.0, 4.85]

@@ -34,3 +34,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en low"
+
+# shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = "q*_evt_*"
+modes = ["shift"]
+input_ns = [0.0, 1.10]
+
+[[timing.port]]
+name = "axis_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "frame_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+
+# scan ports: a nominal 0.1 ns in functional mode, 4.45 ns in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.45]
+output_ns = [0.0, 4.45]
