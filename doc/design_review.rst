@@ -6,7 +6,8 @@ area and pin counts against the floorplan, timing budgets across the
 boundaries, the clock and power plans and the design's own hazards. Each row
 below is a fault that was shown with a failing case, with its fix as now
 specified and the test or run that covers it. Rows 10 to 12 were found later
-and hold for the plan as first written.
+and hold for the plan as first written. Row 13 holds for the reset lengths of
+the first specification, worked against the event FIFO as built.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,21 @@ and hold for the plan as first written.
        alone. A core reset also clears the FIFO read pointer by a handshake
        that finishes before either side uses the FIFO again.
      - ``+test=core_reset``
+   * - 13
+     - A core reset of 10 ns, the first specified minimum, comes in WAIT
+       while the partition gates are closed. The partition then sees at
+       least 10 cycles of reset, and because its first gated edge comes one
+       cycle late, the event FIFO's read side samples the write pointer
+       again 10 cycles (9.4 ns) after it entered reset. The write side may
+       need 10 ns to clear its pointer and drop count. After any earlier
+       drop, the read side counts the old drop count as new drops and its
+       return to zero as the rest of a wrap, so DROPS reads 16 after the
+       reset instead of 0.
+     - serious
+     - ``core_rst_n`` is held low for at least 13 core cycles, 12 at the
+       partition, which leaves 11.3 ns from the read side's reset to its
+       first sample of the write pointer.
+     - ``+test=reset_min``
 
 The read-modify-write pipeline showed no fault. Forwarding at distances 1
 and 2, the stall at distance 3, the issue-to-write-back count of 4 and the

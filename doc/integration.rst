@@ -34,8 +34,8 @@ Ports by edge
      - stream transmitter
    * - west
      - the five clocks, the five resets, ``frame_start``, ``frame_end``, the
-       AXI4-Lite ``axil_*`` ports, ``scan_en``, ``scan_in[25:0]``,
-       ``scan_out[25:0]``, in the west channel
+       AXI4-Lite ``axil_*`` ports, ``scan_en``, ``scan_in[23:0]``,
+       ``scan_out[23:0]``, in the west channel
      - chip clock controller, control processor, test controller
 
 Every port keeps 2 um from the die edge. The port budgets and the assumed
@@ -80,8 +80,10 @@ Reset sequencing
 ----------------
 
 The five reset ports are independent and may be asserted and released in any
-order, with each low for at least 10 ns. A reset may be applied to one
-domain alone at any time, with the effects given in the interface document.
+order. Each must stay low for at least its minimum length, 13 ``core_clk``
+cycles (12.23 ns) for ``core_rst_n`` and 10 ns for the other four. A reset
+may be applied to one domain alone at any time, with the effects given in
+the interface document.
 At power-up all five should be held low until every clock runs. The AXI4-Lite
 master must be reset with ``cfg_rst_n`` and the stream receiver with
 ``out_rst_n``, since a transaction in flight is dropped on that side.

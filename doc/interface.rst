@@ -8,8 +8,9 @@ a 64-bit AXI4-Stream port. Settings, status and counters are reached over
 AXI4-Lite. This document gives what is seen at the ports of the top level
 (``flx_top``) and of the quadrant partition (``flx_quadrant``), and it is the
 reference from which the testbench is written. ``LANES`` is the number of
-divider lanes per quadrant, a constant of ``flx_pkg`` (2 as planned, 1 or 4
-accepted). Every figure that depends on it is given as a formula.
+divider lanes per quadrant, a constant of ``flx_pkg`` that is 1 in this
+design (1, 2 and 4 are accepted). Every figure that depends on it is given
+as a formula and at one lane.
 
 Clocks and resets
 -----------------
@@ -39,8 +40,8 @@ Clocks and resets
      - Stream port. Asynchronous to every other clock.
 
 Each clock has its own active-low reset port. A reset port may change at any
-time, since it is synchronized inside its own domain. Every flop of the design
-has a synchronous reset. In scan shift every clock runs at 10 ns and
+time, since it is synchronized inside its own domain. Every reset in the
+design acts synchronously. In scan shift every clock runs at 10 ns and
 ``scan_en`` is 1. In functional mode ``scan_en`` must be 0.
 
 Top-level ports
@@ -162,7 +163,9 @@ clock, and every output changes only after a rising edge of its clock.
      - in, in, in, out
      - 32, 4, 1, 1
      - ``cfg_clk``
-     - Write data channel. A byte whose strobe is 0 is not written.
+     - Write data channel. A byte whose strobe is 0 is not written. Only
+       bits [15:0] and strobes [1:0] are used, since no register has
+       writable bits above bit 15.
    * - ``axil_bresp``, ``axil_bvalid``, ``axil_bready``
      - out, out, in
      - 2, 1, 1
@@ -285,61 +288,70 @@ own gated ``core_clk``. Every output comes straight from a flop, and every
      - in
      - 1
      - ``core_clk``
-     - Quadrant enable for the current frame. It is synchronized into
+     - Quadrant enable. It goes straight into a synchronizer on
        ``evt_clk``, and while the synchronized value is 0 the FIFO write
-       side discards events without counting them. It changes only in the
-       gap between ``frame_end`` and ``frame_start``.
+       side discards events without counting them. The synchronizer resets
+       to 0 with the write side. It changes only in the gap between
+       ``frame_end`` and ``frame_start``.
    * - ``ctl_flush``
      - in
      - 1
      - ``core_clk``
      - While 1, the issue stage pops events and discards them with no bank
-       access and no count.
+       access and no count. Registered at the port, so it acts one cycle
+       later. The register resets to 1.
    * - ``ctl_dead_time``
      - in
      - ``DEAD_W`` (16)
      - ``core_clk``
      - Dead time, stable from the ``ctl_convert`` pulse until ``sts_done``.
+       Registered at the port.
    * - ``ctl_convert``
      - in
      - 1
      - ``core_clk``
-     - One-cycle pulse that starts conversion. Sent only while ``sts_idle``
-       is 1.
+     - One-cycle pulse that starts conversion, registered at the port. It
+       must be sent only while ``sts_idle`` is 1, and the partition does not
+       check this.
    * - ``ctl_clear``
      - in
      - 1
      - ``core_clk``
      - One-cycle pulse that clears ``sts_events``, ``sts_stalls`` and
-       ``sts_drops``.
+       ``sts_drops``. Registered at the port, so the counters read 0 two
+       cycles after the pulse. A clear wins over an increment in the same
+       cycle.
    * - ``sts_idle``
      - out
      - 1
      - ``core_clk``
-     - The FIFO read side sees the FIFO empty, no event is in the pipeline
-       and no conversion runs.
+     - The FIFO read side sees the FIFO and its head register empty, no
+       event is in the pipeline and no conversion runs. Registered, so it
+       shows the state of the cycle before.
    * - ``sts_done``
      - out
      - 1
      - ``core_clk``
-     - One-cycle pulse in the cycle after the valid array is cleared at the
-       end of conversion.
+     - One-cycle pulse in the cycle after the last ``res_valid``. The valid
+       array is cleared at the edge between the two.
    * - ``sts_events``
      - out
      - ``COUNTER_W`` (32)
      - ``core_clk``
      - Events issued into the pipeline (not flushed, not discarded, not
-       dropped). Wraps at 2^32.
+       dropped), counted one cycle after the issue. Wraps at 2^32.
    * - ``sts_stalls``
      - out
      - 32
      - ``core_clk``
-     - Issue cycles lost to a bank conflict. Wraps at 2^32.
+     - Issue cycles lost to a bank conflict, counted one cycle after the
+       stall. Wraps at 2^32.
    * - ``sts_drops``
      - out
      - 32
      - ``core_clk``
-     - Events dropped at a full FIFO. Wraps at 2^32.
+     - Events dropped at a full FIFO, counted two cycles after the drop
+       count reaches the core side. Wraps at 2^32.
    * - ``res_valid``
      - out
      - 1
@@ -347,12 +359,13 @@ own gated ``core_clk``. Every output comes straight from a flop, and every
      - One result group in this cycle.
    * - ``res_index``
      - out
-     - ``INDEX_W`` (10 - log2 ``LANES``)
+     - ``INDEX_W`` (10 - log2 ``LANES``, 10)
      - ``core_clk``
-     - Group k, holding pixels ``LANES*k`` to ``LANES*k + LANES-1``.
+     - Group k, holding pixels ``LANES*k`` to ``LANES*k + LANES-1``. The
+       top does not use it.
    * - ``res_flux``
      - out
-     - ``LINK_W`` (16 ``LANES``)
+     - ``LINK_W`` (16 ``LANES``, 16)
      - ``core_clk``
      - Bits ``[16*i +: 16]`` hold the flux of pixel ``LANES*k + i``.
    * - ``scan_en``, ``scan_in``, ``scan_out``
@@ -363,10 +376,10 @@ own gated ``core_clk``. Every output comes straight from a flop, and every
        flops. ``scan_out`` is tied to 0 in the RTL.
 
 During conversion ``res_valid`` is 1 for exactly ``1024/LANES`` consecutive
-cycles, with ``res_index`` counting from 0 up by one, never stalled. The
-latency from ``ctl_convert`` to the first ``res_valid`` is a constant of the
-design and at most 40 core cycles. All enabled partitions therefore deliver
-the same index in the same cycle.
+cycles, with ``res_index`` counting from 0 up by one, never stalled. With
+``ctl_convert`` at the port in cycle 0, the first ``res_valid`` is in cycle
+15. All enabled partitions therefore deliver the same index in the same
+cycle.
 
 Pixel state and flux
 --------------------
@@ -404,9 +417,9 @@ dead time of the frame. With ``D = sum - count * dead_time`` as a signed value:
    * - count > 0 and D > 0
      - ``min(floor(count * 2^16 / D), 65535)``
 
-When the last result has left, the valid bits of the quadrant are cleared in
-one cycle, so every frame starts from an empty state. The reference model
-``model/flx_model.py`` implements these rules bit for bit.
+The valid bits of the quadrant are cleared together at the edge that ends the
+cycle of the last result, so every frame starts from an empty state. The
+reference model ``model/flx_model.py`` implements these rules bit for bit.
 
 Register map
 ------------
@@ -448,8 +461,9 @@ and ignore writes.
      - RO
      - 0x00001F00
      - [1:0] state (0 WAIT, 1 RUN, 2 DRAIN, 3 CONVERT), [4] buffer 0 full,
-       [5] buffer 1 full, [6] index of the buffer being read, [7] a buffer is
-       being read, [11:8] enables in force, [12] flush active.
+       [5] buffer 1 full, [6] index of the buffer being read (0 while none
+       is), [7] a buffer is being read, [11:8] enables sampled at the last
+       ``frame_end`` (``ctl_enable``), [12] flush active.
    * - 0x014
      - CLEAR
      - WO
@@ -476,8 +490,8 @@ and ignore writes.
      - CONVERT_CYCLES
      - RO
      - 0
-     - Core cycles of the last conversion, from the ``ctl_convert`` pulse to
-       the write of frame word 511.
+     - [15:0] core cycles of the last conversion, from the ``ctl_convert``
+       pulse to the write of frame word 511, both included.
    * - 0x100 + 0x10 q
      - EVENTS_q
      - RO
@@ -496,12 +510,17 @@ and ignore writes.
 
 A read of an unmapped offset returns 0 with SLVERR. A write to an unmapped or
 read-only offset changes nothing and returns SLVERR. Writes to ENABLE,
-DEAD_TIME and CLEAR return OKAY, whatever the strobes.
+DEAD_TIME and CLEAR return OKAY, whatever the strobes. A write takes effect
+at the ``cfg_clk`` edge at which ``axil_bvalid`` rises. A read returns the
+value that the register holds just before the edge at which ``axil_rvalid``
+rises.
 
 CONVERT_CYCLES is loaded by every conversion, including one without a free
 buffer, in which case it counts to the cycle in which word 511 would have been
-written. It must not exceed ``1024/LANES + 48`` (560 at two lanes), and the
-testbench prints it from the workload run as ``FIGURE convert_cycles N``.
+written. It reads ``1024/LANES + 16`` (1040) after a frame with at least one
+quadrant enabled and ``1024/LANES + 2`` (1026) after a frame with none. It
+must not exceed ``1024/LANES + 48`` (1072), and the testbench prints it from
+the workload run as ``FIGURE convert_cycles N``.
 
 A counter clear takes effect within 8 core cycles of the write's W and AW
 handshakes when the target is running. A read whose AR handshake comes at
@@ -530,7 +549,8 @@ core reset.
      - Behaviour
    * - WAIT
      - No frame. The gates of the quadrants are closed, except after a core
-       reset (see `Core reset`_). ``frame_start`` moves to RUN.
+       reset (see `Core reset`_) and while a reset holds them open.
+       ``frame_start`` moves to RUN.
    * - RUN
      - Events of every enabled quadrant are accepted and update the pixel
        state. ``frame_end`` moves to DRAIN and samples ENABLE and DEAD_TIME.
@@ -544,12 +564,19 @@ core reset.
        no free buffer when it would have been written, the buffer goes to the
        reader and the sequencer returns to WAIT.
 
-Settings are sampled at the ``frame_end`` that ends RUN. The dead time sampled
-there is used by that frame's conversion. The enables sampled there apply to
-the next frame, and ``ctl_enable`` of each quadrant changes in that cycle, so
-the new value reaches the event side in the gap in which the sensor is silent.
-A frame that follows a core reset runs with all four quadrants enabled,
-whatever ENABLE holds. STATUS [11:8] shows the enables in force.
+Each strobe is judged by the sequencer state in the cycle after the edge that
+samples it. Settings are sampled by the ``frame_end`` that ends RUN, at the
+``core_clk`` edge after the one that samples that ``frame_end``, which is
+also the edge at which the sequencer enters DRAIN. A write to ENABLE or
+DEAD_TIME is therefore used if its ``axil_bvalid`` rises no later than the
+edge that samples ``frame_end``. The dead time sampled there is used by that
+frame's conversion. The enables sampled there apply to the next frame, and
+``ctl_enable`` of each quadrant changes at the same edge, so the new value
+reaches the event side in the gap in which the sensor is silent. STATUS
+[11:8] shows ``ctl_enable``, so in DRAIN and CONVERT it already holds the
+enables of the next frame. A frame that follows a core reset runs with all
+four quadrants enabled, whatever ENABLE holds, and STATUS [11:8] reads 0xF
+until the first ``frame_end`` of RUN.
 
 A quadrant disabled in a frame gets no ``ctl_convert``, its gate stays closed
 and its fluxes in that frame are 0. With no quadrant enabled the sequencer
@@ -557,11 +584,11 @@ steps the frame writer itself and writes a full frame of zeros, which counts
 in FRAMES like any other frame.
 
 The two buffers are used in turn, starting with buffer 0 after a core reset.
-A buffer is free once the reader has taken its last word. When the buffer
-next in turn is not free the frame is an overrun. Its conversion still runs
-and clears the pixel state, OVERRUNS counts it, FRAMES does not, and the turn
-stays where it was. The reader sends full buffers in the order in which they
-were written.
+A buffer is free once the reader has pushed its last word into the stream
+FIFO. When the buffer next in turn is not free the frame is an overrun. Its
+conversion still runs and clears the pixel state, OVERRUNS counts it, FRAMES
+does not, and the turn stays where it was. The reader sends full buffers in
+the order in which they were written.
 
 Sensor timing rules
 ~~~~~~~~~~~~~~~~~~~
@@ -573,16 +600,18 @@ counted between the sampling edges of the signals concerned.
   that samples ``frame_end``.
 - The first event of a frame is sampled at least 4 ``core_clk`` cycles
   (3.76 ns) after the edge that samples ``frame_start``. The flush that
-  follows a core reset ends in the cycle after ``frame_start`` is registered,
-  and a new event needs at least two more cycles to cross the FIFO, so
-  4 cycles leave one cycle of margin.
+  follows a core reset ends in the partition two edges after the one that
+  samples ``frame_start`` (the sequencer's register, then the partition's),
+  and a new event needs three more core edges to reach the FIFO head (two
+  synchronizer stages and the head register), so 4 cycles leave margin.
 - No event is sent between ``frame_end`` and the point 4 cycles after the
   next ``frame_start``.
-- ``frame_start`` comes at least ``1024/LANES + 104`` core cycles after
-  ``frame_end``, so that the sequencer is back in WAIT.
+- ``frame_start`` is sampled at least ``1024/LANES + 90`` core cycles after
+  the edge that samples ``frame_end``, so that the sequencer is back in WAIT.
 
 The minimum gap from ``frame_end`` to ``frame_start`` is the worst case of
-drain and conversion:
+drain and conversion, counted in edges from the one that samples
+``frame_end``:
 
 .. list-table::
    :header-rows: 1
@@ -590,26 +619,27 @@ drain and conversion:
 
    * - Step
      - Core cycles
-   * - ``frame_end`` input register
-     - 1
-   * - DRAIN wait for events still crossing a FIFO
-     - 16
-   * - events still in a FIFO, at most 16 (its depth), at one issue every
-       2 cycles in the worst case of one stall each
-     - 32
-   * - issue to write-back of the last event
-     - 4
-   * - ``sts_idle`` register, then the ``ctl_convert`` pulse
+   * - write pointer of the last event reaches the read side
      - 2
-   * - conversion, ``ctl_convert`` to frame word 511
+   * - issue of the events waiting, at most 17 (16 entries and the head), at
+       one every 2 cycles in the worst case of one stall each
+     - 34
+   * - read, accumulate and write of the last event
+     - 3
+   * - ``sts_idle`` register
+     - 1
+   * - ``ctl_convert`` register
+     - 1
+   * - conversion, at its limit (see CONVERT_CYCLES)
      - ``1024/LANES + 48``
    * - return to WAIT
      - 1
    * - total
-     - ``1024/LANES + 104``
+     - ``1024/LANES + 90``
 
-This gives 1128 cycles (1061.4 ns) at one lane, 616 cycles (579.7 ns) at two
-and 360 cycles (338.8 ns) at four.
+The DRAIN wait of 16 cycles ends inside the drain of the FIFO, so it adds
+nothing. The gap is 1114 cycles (1048.3 ns) at one lane, 602 cycles
+(566.5 ns) at two and 346 cycles (325.6 ns) at four.
 
 The stream sends a frame in 1024 ``out_clk`` cycles (2.56 us) at best. A
 frame period shorter than that for long, or ``axis_tready`` held low, fills
@@ -683,13 +713,15 @@ Requests that meet
        ``sts_events`` are predictable, not ``sts_stalls``.
    * - Events of different quadrants
      - Independent. Their order across quadrants is free.
-   * - AXI4-Lite read and write of one register in one cycle
+   * - AXI4-Lite read and write of one register in one cycle, that is with
+       ``axil_rvalid`` and ``axil_bvalid`` rising at the same edge
      - The read returns the old value, and the write takes effect.
    * - Counter increment and its clear in one cycle
      - The counter reads 0 afterwards. The clear wins.
-   * - Write to ENABLE or DEAD_TIME in the cycle in which ``frame_end`` is
-       sampled
-     - The sequencer samples the old value.
+   * - Write to ENABLE or DEAD_TIME whose ``axil_bvalid`` rises at the edge
+       after the one that samples ``frame_end``
+     - The sequencer samples the old value. One whose ``axil_bvalid`` rises
+       at the edge that samples ``frame_end`` or earlier is used.
    * - ``frame_start`` in DRAIN or CONVERT
      - Held pending, not counted. On its return to WAIT the sequencer spends
        one cycle in WAIT and enters RUN. Events must still respect the gap
@@ -699,7 +731,7 @@ Requests that meet
    * - ``frame_end`` in WAIT, DRAIN or CONVERT
      - Ignored. The late count goes up by one.
    * - ``frame_start`` and ``frame_end`` in one cycle
-     - Each is judged by the state in that cycle, by the two rules above.
+     - Both are judged by the same state, by the two rules above.
        In WAIT the frame starts and the ``frame_end`` is late. In RUN the
        frame ends and the ``frame_start`` is early.
    * - Frame writer and stream reader
@@ -722,10 +754,11 @@ Core reset
 
 A reset of ``core_rst_n`` alone returns the core domain to its reset state:
 
-- The sequencer enters WAIT with no pending strobe. The enables in force are
-  0xF, both buffers are free, the reader is idle, buffer 0 is next in turn,
-  and FRAMES, OVERRUNS, STROBE_ERRORS and CONVERT_CYCLES are 0. A frame in
-  any state is abandoned, and frames waiting in a full buffer are lost.
+- The sequencer enters WAIT with no pending strobe. The enables are 0xF
+  (STATUS [11:8]), both buffers are free, the reader is idle, buffer 0 is
+  next in turn, and FRAMES, OVERRUNS, STROBE_ERRORS and CONVERT_CYCLES are
+  0. A frame in any state is abandoned, and frames waiting in a full buffer
+  are lost.
 - Each partition clears its valid bits, its pipeline and its counters. Every
   regional gate opens. A clear held for a closed gate is dropped.
 - Both sides of each event FIFO are reset. Events sent during the reset are
@@ -733,18 +766,26 @@ A reset of ``core_rst_n`` alone returns the core domain to its reset state:
 - After the reset every gate stays open in WAIT and ``ctl_flush`` is 1
   (STATUS [12]). Every event that arrives is popped and discarded, with no
   pixel access and no count, until the first ``frame_start``. ``ctl_flush``
-  falls in the cycle after that ``frame_start`` is registered. This removes
-  the events that the sensor goes on sending for an interrupted frame. Its
-  ``frame_end`` then comes in WAIT and is counted as late.
+  falls in the cycle after that ``frame_start`` is registered, and the
+  partitions stop flushing one cycle later. This removes the events that the
+  sensor goes on sending for an interrupted frame. Its ``frame_end`` then
+  comes in WAIT and is counted as late.
 - The stream port is not reset. A beat held on the port stays until taken.
-  When the reset falls in the middle of a frame, the frame is finished on the
-  stream: after it, at most 6 more of the frame's own beats are sent, in
-  order, and every later beat up to beat 1023 (with ``axis_tlast``) is zero.
-  The stream FIFO is emptied by a handshake: the core reset is synchronized
-  into ``out_clk``, the read side clears its pointer and acknowledges, and
-  the write side stays in reset until the acknowledgement returns. The next
-  frame then starts at its own beat 0 with ``axis_tuser``. When the reset
-  falls between frames, no beat is sent for the lost frames.
+  The ``out_clk`` side goes on loading beats from the stream FIFO until the
+  core reset has crossed to it, which takes up to 5 ``core_clk`` and
+  3 ``out_clk`` edges from the fall of ``core_rst_n``. At most 5 beats are
+  loaded in that time. Their framing is that of the stream, but their data
+  is undefined, because the FIFO storage is cleared with its write side. A
+  frame that has begun on the port by then is finished with zero beats up
+  to its beat 1023 (with ``axis_tlast``), which are sent even while the
+  reset lasts. The stream FIFO is emptied by a four-phase handshake: the
+  core side raises a request, the ``out_clk`` side clears its read pointer
+  and acknowledges, the core side withdraws the request and the ``out_clk``
+  side withdraws its acknowledgement. The write side stays in reset until
+  the acknowledgement has been withdrawn, and the ``out_clk`` side loads no
+  beat from the FIFO while the handshake runs. The next frame then starts at
+  its own beat 0 with ``axis_tuser``. No beat is sent for frames that had
+  not begun on the port.
 - ENABLE and DEAD_TIME keep their values. The AXI4-Lite port keeps working,
   and a read of a core register during the reset returns either its old value
   or its reset value.
@@ -755,8 +796,8 @@ Configuration reset
 A reset of ``cfg_rst_n`` alone returns ENABLE to 0xF and DEAD_TIME to 0 and
 idles both AXI4-Lite channels. A transaction whose response is still pending
 is lost, and whether its write took effect is not defined, so the master must
-be reset with it. The sequencer, the counters, the enables in force and the
-stream are not affected. The next ``frame_end`` samples the reset values
+be reset with it. The sequencer, the counters, ``ctl_enable`` and the stream
+are not affected. The next ``frame_end`` samples the reset values
 unless they have been written again.
 
 Event resets
@@ -765,8 +806,10 @@ Event resets
 A reset of ``evt_n_rst_n`` alone acts on quadrants 0 and 1, and one of
 ``evt_s_rst_n`` alone on quadrants 2 and 3, in the same way:
 
-- Both sides of the event FIFO are reset. Events in the FIFO and events sent
-  during the reset are discarded without being counted.
+- Both sides of the event FIFO are reset, the read side from the
+  partition's own synchronizer on ``core_clk``. Events in the FIFO, its head
+  register included, and events sent during the reset are discarded without
+  being counted.
 - An event already issued completes normally. The pixel state, EVENTS and
   STALLS are not affected. DROPS keeps its value, and the reset adds nothing
   to it.
@@ -780,14 +823,18 @@ Stream reset
 ~~~~~~~~~~~~
 
 A reset of ``out_rst_n`` alone clears the stream port registers, the beat
-counter and the stream FIFO (the write side by a handshake, as for the core
-reset). ``axis_tvalid`` falls within 3 ``out_clk`` edges of the reset, with
-no handshake, since the receiver is reset with it.
-The frame on the port and the frame being read from a buffer, which may be one
-frame, are dropped, and their buffer is freed. A frame waiting in a full
-buffer whose reading has not started is kept. The stream restarts with beat 0
-of the next frame, with ``axis_tuser``. Nothing in the core or configuration
-domain is affected apart from the reader and the freed buffer.
+counter and the stream FIFO, whose write side is held in reset by a
+four-phase handshake as for the core reset. ``axis_tvalid`` falls within
+4 ``out_clk`` edges of the fall of ``out_rst_n``, with no handshake, since
+the receiver is reset with it. Every beat in the stream FIFO and on the port
+is lost. While the write side is held, the reader drops the frame it is
+reading if it has issued any read of that frame, and frees its buffer. A
+frame whose reading has not started, whether the reader has just taken its
+buffer or the buffer is waiting full, is kept and is sent from word 0 once
+the handshake ends. The stream therefore restarts with beat 0 of a frame,
+with ``axis_tuser``. The frame on the port and the frame being read, which
+may be one frame, are the only ones lost. Nothing in the core or
+configuration domain is affected apart from the reader and the freed buffer.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -796,7 +843,7 @@ Every synchronizer that a reset must pass samples the asserted level
 cleanly when the level lasts two periods of the sampling clock, since one of
 the sampling edges then lies at least half a period from both transitions.
 A synchronizer output stays low at least one period less than its input. The
-chains that each reset must pass while asserted are these.
+chains that each reset must complete while it is asserted are these.
 
 .. list-table::
    :header-rows: 1
@@ -806,51 +853,63 @@ chains that each reset must pass while asserted are these.
      - Longest chain
      - Needed
    * - ``core_rst_n``
-     - Top synchronizer (2 core periods). Its register output, low one core
-       period less than the port, must then be sampled by each partition's
-       event-side synchronizer and by the stream FIFO's ``out_clk``
-       synchronizer (2 periods of 2.5 ns each). The gate-enable flops reset
-       to open, so the partitions see the reset from the next edge.
-     - 2 x 2.5 + 0.941 = 5.94 ns
+     - In each partition the event FIFO's read side enters reset one edge
+       after ``core_rst_n`` at the partition, or two with the gate closed,
+       because the gate-enable flop must open first. It must stay in reset
+       until the write side has cleared its pointer and drop count, which
+       takes up to 4 ``evt_clk`` edges after the read side's reset level
+       (10 ns), since its first sampling edge lies within 2.5 ns and
+       synchronizer, write-side reset register and pointer follow. The read
+       side samples the write pointer again one edge after it leaves reset.
+       With L cycles of reset at the partition that sample comes L x 0.941
+       ns after the read side entered reset in the worst case, so L = 12
+       gives 11.3 ns against the 10 ns needed. The top's synchronizer may
+       shorten the low by one cycle.
+     - 12 core cycles at the partition, 13 at the port
    * - ``evt_n_rst_n``, ``evt_s_rst_n``
-     - Partition ``evt_clk`` synchronizer (2 x 2.5 = 5 ns). On the core side
-       the top's synchronizer takes up to 3 edges, the gate-enable flop 1
-       and the gate 1, after which the partition's core-side synchronizer
-       needs 2 more edges of its gated clock: 7 core periods.
-     - 7 x 0.941 = 6.59 ns
+     - The write side clears its pointer and drop count within 4 ``evt_clk``
+       edges of the fall (10 ns). The read side leaves reset at least
+       3 core edges after the rise and samples the write pointer one edge
+       later (2.82 ns), so the reset must last 10 - 2.82 = 7.18 ns. With the
+       gate closed, the read side first sees the reset after the top's
+       synchronizer (up to 3 edges), the hold register, the gate-enable
+       flop and the gate, 6 core edges (5.65 ns), which is shorter.
+     - 7.18 ns
    * - ``cfg_rst_n``
      - Configuration synchronizer, 2 cfg periods.
      - 2 x 1.882 = 3.76 ns
    * - ``out_rst_n``
-     - Stream synchronizer (2 x 2.5 = 5 ns), whose output, low one period
-       less, must be sampled by the core side of the stream FIFO handshake
-       (2 core periods).
-     - 5 ns
+     - Stream synchronizer, 2 out periods. Both stream FIFO requests are
+       held until acknowledged, so the handshake adds nothing.
+     - 2 x 2.5 = 5 ns
 
-The release needs no length, since the design counts it out itself: the
-32-cycle gate hold covers the partition's own core-side release, which comes
-at most 3 ``evt_clk`` and 3 ``core_clk`` cycles (10.3 ns, 11 core cycles)
-after the port rises, and the stream FIFO's write side waits for the
-acknowledgement.
+The release needs no length, since the design counts it out itself. The
+32-cycle gate hold covers the partition's own core-side release of an event
+reset, which comes within 5 core cycles of the port's rise, and the
+stream FIFO's write side waits for the acknowledgement.
 
-Every reset must be held low for at least 10 ns, which covers the longest
-chain (6.59 ns) with margin and is a whole number of the slowest clock's
-cycles. In cycles of each clock, rounded up:
+The minimum lengths keep margin over these chains and are whole cycles of
+the clock of each port:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 40 30 30
 
-   * - Minimum
-     - ``core_clk``
-     - ``cfg_clk``
-     - ``evt_clk_n``, ``evt_clk_s``
-     - ``out_clk``
-   * - 10 ns, every reset
-     - 11 cycles
-     - 6 cycles
-     - 4 cycles
-     - 4 cycles
+   * - Reset
+     - Minimum low time
+     - In cycles of its own clock
+   * - ``core_rst_n``
+     - 12.23 ns
+     - 13 ``core_clk`` cycles
+   * - ``evt_n_rst_n``, ``evt_s_rst_n``
+     - 10 ns
+     - 4 ``evt_clk`` cycles
+   * - ``out_rst_n``
+     - 10 ns
+     - 4 ``out_clk`` cycles
+   * - ``cfg_rst_n``
+     - 10 ns
+     - 6 ``cfg_clk`` cycles
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,16 +925,17 @@ the rise.
    * - Reset
      - First transfers
    * - ``core_rst_n``
-     - A strobe on edges 1 and 2 is ignored and not counted. A strobe from
-       edge 8 on is taken. In between either may happen. The AXI4-Lite port
+     - A strobe on edges 1 to 3 is ignored and not counted. A strobe from
+       edge 5 on is taken. On edge 4 either may happen. The AXI4-Lite port
        is not affected.
    * - ``evt_n_rst_n``, ``evt_s_rst_n``
-     - Events on edges 1 and 2 are discarded. Events from edge 10 on are
-       accepted. In between, each event is either accepted or discarded
-       without a count, and the accepted ones keep their order.
+     - Events on edges 1 to 5 are discarded. Events from edge 8 on are
+       accepted. On edges 6 and 7, each event is either accepted or
+       discarded without a count, and the accepted ones keep their order.
    * - ``cfg_rst_n``
-     - A request offered on edge 1 or later is accepted once the port leaves
-       reset, within 4 ``cfg_clk`` edges, and completes normally.
+     - The ready outputs rise at edge 3 or 4, so a request offered on edge 1
+       is taken at edge 4 or 5. Every request completes normally.
    * - ``out_rst_n``
-     - ``axis_tvalid`` stays 0 at least until edge 3. The first beat after
-       the reset is beat 0 of a frame.
+     - ``axis_tvalid`` stays 0 at least through edge 7, since the handshake
+       with the core side must run first. The first beat after the reset is
+       beat 0 of a frame.

@@ -22,10 +22,12 @@ Event path
 An event carries a 10-bit pixel address, a 16-bit timestamp and a valid, on
 the event clock of its bond row, with no backpressure. It enters the
 partition's asynchronous FIFO of 16 entries (Gray pointers, two-stage
-synchronizers). A full FIFO drops the event and counts the drop in the event
-domain. The quadrant enable acts at the FIFO's write side through a
-synchronizer, so a disabled quadrant discards its events there, uncounted, and
-nothing is left waiting behind a closed clock gate.
+synchronizers). The read side keeps the oldest event in a head register, so
+the FIFO holds 17 events and the issue stage starts from flops. A full FIFO
+drops the event and counts the drop in the event domain. The quadrant enable
+acts at the FIFO's write side through a synchronizer, so a disabled quadrant
+discards its events there, uncounted, and nothing is left waiting behind a
+closed clock gate.
 
 The read side issues one event per core cycle into a read-modify-write
 pipeline over four 256x64 banks. Pixel p lives in bank ``p[1:0]`` at word
@@ -39,46 +41,79 @@ frame.
    * - Stage
      - Work
    * - issue
-     - Pop one event, choose its bank and present the read. Stall one cycle
-       if the write stage writes the same bank in this cycle.
+     - Pop the head event, choose its bank and present the read. Register
+       the 32-bit row of the valid array that holds the pixel, and compare
+       the pixel with the one in accumulate. Stall one cycle if the write
+       stage writes the same bank in this cycle.
    * - read
-     - Bank mux of the SRAM output, valid bit, forward from the write-stage
-       register when it holds the same pixel, register.
+     - Bank mux of the SRAM output, valid bit from the registered row, the
+       write-stage word on a hit found at issue, register. Compare the pixel
+       with the one in accumulate and take the interval between the two
+       event times.
    * - accumulate
-     - Forward from the write-stage register when it holds the same pixel,
-       wrapped interval, 30-bit add, count saturation, register.
+     - The write-stage word on a hit found at read, wrapped interval, 30-bit
+       add, count saturation, register.
    * - write
      - Write the word and set the valid bit.
 
 An older event on the same pixel is one stage ahead (forwarded into
 accumulate), two stages ahead (forwarded into read) or three stages ahead, in
 which case it is writing the same bank in the issue cycle and the issue
-stalls. No other hazard exists. An event goes from issue to write-back in 4
-core cycles, within the 5 that the architecture allows. Each write-back can
-block at most one issue cycle, so the issue rate is at least one event per 2
-core cycles, 531 M events/s at 1062.5 MHz, against at most 400 M events/s
-from the sensor.
+stalls. No other hazard exists. Both forward hits are found a stage before
+they are used, so the select is driven from a flop. On a hit at distance one
+the interval is the difference of the two event times, taken in the read
+stage. This is exact because a forwarded word holds the older event's time,
+unless the word is frozen, in which case the interval is not used. The
+add-and-forward loop therefore holds only the select, the 30-bit add and the
+saturation. A valid bit set in the issue cycle is missed by the registered
+row, but it belongs to the event in the write stage, which shares the bank
+and so stalls the issue.
+
+An event goes from issue to write-back in 4 core cycles, within the 5 that
+the architecture allows. Each write-back can block at most one issue cycle,
+so the issue rate is at least one event per 2 core cycles, 531 M events/s at
+1062.5 MHz, against at most 400 M events/s from the sensor.
+
+The partition registers ``ctl_flush``, ``ctl_convert``, ``ctl_clear`` and
+``ctl_dead_time`` at its ports, so each acts one cycle after it arrives.
+``ctl_enable`` goes straight into the event-side synchronizer. The event,
+stall and drop counters count from registered flags, one cycle after the
+issue or stall and two cycles after a drop count reaches the core side.
 
 Conversion
 ~~~~~~~~~~
 
 At frame end the sensor sends nothing until the next frame strobe. Once the
 FIFOs have drained, every enabled partition converts its state. It reads
-``LANES`` words a cycle, one from each of ``LANES`` banks, so a frame takes
-``1024/LANES`` cycles of reads (512 at the planned two lanes). Each divider
-lane computes ``D = sum - count * dead_time`` and the flux by the rule in the
-interface document. A lane forms the reciprocal of the normalized D from a
-table and one Newton-Raphson step, multiplies it by the count and corrects the
-quotient by one step (q x D compared with count x 2^16), so that the result is
-exact for every input. A lane is fully pipelined at one pixel per cycle with a
-fixed latency of at most 20 cycles, and conversion never stalls, so the
-enabled partitions deliver their results in lockstep. When the last result has
-left, the valid array is cleared in one cycle.
+``LANES`` consecutive pixels a cycle, each from its own bank, so a frame
+takes ``1024/LANES`` cycles of reads, 1024 at one lane. The row of the valid
+array is read with each bank read, and a word whose bit is clear gives a
+count and sum of 0. Conversion never stalls, so the enabled partitions deliver
+their results in lockstep. The valid array is cleared at the edge that ends
+the cycle of the last result.
 
-The conversion time, from the ``ctl_convert`` pulse to the write of the last
-frame-buffer word, is held to ``1024/LANES + 48`` core cycles (1072, 560 and
-304 at one, two and four lanes). The 48 cycles cover the bank read, the
-divider latency and the frame writer.
+A divider lane is a pipeline of 10 stages that takes one pixel per cycle. It
+forms ``D = sum - count * dead_time`` with a carry-save tree and shifts D left
+until its leading one is at bit 29, shifting the count with it. The eight bits
+below the leading one index a table of 256 reciprocals with 10 fraction bits.
+One Newton-Raphson step is applied to the scaled product of the count and
+that seed, which gives an estimate q that is never above the quotient and at
+most one below it. A last stage raises q by one when
+``(q + 1) * D <= count * 2^16``, so the result is exact for every input. A
+count of 0 gives 0, and a D no greater than the count, which covers D <= 0
+and every quotient above 65535, gives 65535. Both cases are detected in the
+first stages and select the output in the last. The
+table is written by ``tools/gen_reciprocal_table.py``, which stops with an
+error unless the estimate's shortfall stays below one (0.895 for the present
+table). Only the lane's valid pipeline has a reset. Its data registers have
+none, since their contents are used only under the valid pipeline.
+
+From the ``ctl_convert`` pulse to the first ``res_valid`` takes 15 core
+cycles: the port register, the start of the reads, the bank read, the lane's
+input register, the 10 lane stages and the result register. The conversion
+time, counted in core cycles from the ``ctl_convert`` pulse to the write of
+the last frame-buffer word, both included, is ``1024/LANES + 16``, which is
+1040 at one lane. It is held to ``1024/LANES + 48`` (1072 at one lane).
 
 Frame buffer and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,9 +122,12 @@ The frame writer packs the lockstep links into 128-bit words of eight fluxes,
 pixels ``2w`` and ``2w+1`` of the four quadrants, with zeros for a disabled
 quadrant. Each of the two buffers is a pair of 256x128 macros, one for even
 and one for odd words, so that four lanes can write both macros of a buffer
-in one cycle. The reader sends each word as two 64-bit beats through an
-asynchronous FIFO into ``out_clk``. The frame sequencer, the register file and
-the counters complete the top level.
+in one cycle. At one lane the writer holds the fluxes of the even pixel in a
+register and writes a word on every odd result, to the even and odd macro in
+turn. The reader issues one word every 3 core cycles into a stream FIFO of
+four 128-bit words, whose ``out_clk`` side sends each word as two 64-bit
+beats. A buffer is free again once its last word is in the stream FIFO. The
+frame sequencer, the register file and the counters complete the top level.
 
 Levels
 ------
@@ -101,7 +139,7 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (plan)
      - Macros
      - Signal layers
    * - partition
@@ -117,14 +155,49 @@ Levels
      - 4 x ``fakeram_256x128``
      - M1 to M7
 
-The design holds 12,000 + 4 x 22,000 = 100,000 placed cells and 4 x 4 + 4 =
-20 macros. M8 and M9 carry power only. The partition is hardened once and
+The plan puts the design at 12,000 + 4 x 22,000 = 100,000 placed cells and
+4 x 4 + 4 = 20 macros, and the figures from synthesis are given under Size.
+M8 and M9 carry power only. The partition is hardened once and
 placed four times: quadrant 0 at the north-west corner in R0, quadrant 1
 north-east in MY, quadrant 2 south-west in MX and quadrant 3 south-east in
 R180. Every SRAM, clock gate and synchronizer stands behind a wrapper module.
-The sizing parameter is ``LANES`` in ``flx_pkg``, and the top never overrides
-a parameter of the partition. The cell counts are the plan's estimates until
-synthesis gives them.
+The sizing parameter is ``LANES`` in ``flx_pkg``, 1 in this design, and the
+top never overrides a parameter of the partition.
+
+Size
+----
+
+The first synthesis of the partition, with the flow's own script at
+``LANES`` = 2, gave 32,186 ASAP7 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Cells at ``LANES`` = 2
+   * - converter, with two divider lanes of about 9,600 cells each
+     - 19,990
+   * - valid array
+     - 6,274
+   * - event FIFO
+     - 2,912
+   * - read-modify-write pipeline
+     - 2,073
+   * - counters
+     - 801
+   * - remaining partition logic
+     - 136
+   * - partition
+     - 32,186
+
+The divider lanes set the size. Removing one of them takes the partition to
+about 22,500 cells, the nearest of the accepted lane counts to the planned
+22,000, so ``LANES`` is 1 and every figure that depends on it is given here
+at one lane. The top's own logic maps to about 5,300 cells, far under the
+plan's 12,000, because the plan's estimate was high. No logic is added to
+reach a size, so the block holds about 5,300 + 4 x 22,500 = 95,300 cells and
+20 macros before scan, clock tree and repair.
 
 Clocks and modes
 ----------------
@@ -172,61 +245,72 @@ Clocks and modes
 
 Setup uncertainty is 3% of each period. ``cfg_clk`` is edge-aligned with
 ``core_clk`` at half its rate, and paths between the two are timed as
-ordinary synchronous paths with no exception. A pulse from ``core_clk`` to
-``cfg_clk`` is held for two core cycles so that a ``cfg_clk`` edge sees it.
-``evt_clk_n``, ``evt_clk_s`` and ``out_clk`` are asynchronous to each other
-and to the other clocks, and every crossing with them is one of these:
+ordinary synchronous paths with no exception. The counter clear is the only
+pulse between the two. It lasts one ``cfg_clk`` cycle, so the core side sees
+it for two cycles and takes its rising edge. ``evt_clk_n``, ``evt_clk_s`` and
+``out_clk`` are asynchronous to each other and to the other clocks, and every
+crossing with them goes through a two-stage ``flx_sync`` or ``flx_reset_sync``:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Crossing
-     - Signals and method
+     - Signals
    * - ``evt_clk`` to ``core_clk``
-     - Event FIFO write pointer (Gray), the 4-bit Gray drop count, the
-       synchronized event reset. Two-stage ``flx_sync``.
+     - Event FIFO write pointer (Gray) and the 4-bit Gray drop count. The
+       raw event reset is synchronized into ``core_clk`` twice, by the
+       partition for its FIFO read side and by the top for the gate hold.
    * - ``core_clk`` to ``evt_clk``
-     - Event FIFO read pointer (Gray), ``ctl_enable``, the core reset and the
-       read side's out-of-reset level. Two-stage ``flx_sync``.
+     - Event FIFO read pointer (Gray), ``ctl_enable`` and the reset level of
+       the FIFO read side, which holds the write side in reset.
    * - ``core_clk`` to ``out_clk``
-     - Stream FIFO write pointer (Gray), the core reset level that requests
-       the read pointer clear.
+     - Stream FIFO write pointer (Gray), the core side's reset request and
+       its acknowledgement of a request from the ``out_clk`` side.
    * - ``out_clk`` to ``core_clk``
-     - Stream FIFO read pointer (Gray), the acknowledgement of the clear, the
-       ``out_clk`` reset level.
+     - Stream FIFO read pointer (Gray), the ``out_clk`` side's reset request
+       and its acknowledgement of a request from the core side.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock pin runs at
 10 ns (setup uncertainty 300 ps, hold 8 ps), ``scan_en`` is 1 and every
 regional clock gate is held open through its test enable. Each clock domain
 has chains of its own, so no chain needs a lockup latch. The design has full
-scan, and every flop has a synchronous reset.
+scan, and every reset acts synchronously. Every flop has a reset except the
+reset synchronizers, the top's reset register and the data registers of the
+divider lanes.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset port, synchronized inside its
 domain by ``flx_reset_sync``. The top synchronizes ``core_rst_n`` once and
-drives each partition's ``core_rst_n`` from one register, so that all core
-logic leaves reset in the same cycle. Each partition synchronizes its own
-``evt_rst_n`` for its write side, and a reset of either side of an event FIFO
-resets both sides.
+drives every core reset, the partitions' and its own, from one register, so
+that all core logic leaves reset in the same cycle. Each partition
+synchronizes its own ``evt_rst_n`` for its write side and again for its read
+side. A reset of either side of an event FIFO resets both sides. The read
+side enters and leaves a core reset one cycle after the rest of the core
+logic, and the write side stays in reset until the read side has left it.
 
 A synchronous reset needs clock edges, and a partition behind a closed gate
 has none. The top therefore also synchronizes both event resets into
 ``core_clk``, and holds a partition's gate open while any reset that reaches
 it is asserted and for 32 core cycles after. The gate-enable flops reset to
 open, and the frame-buffer gate is held open during a core reset in the same
-way. The partition's own core-side synchronizer of an event reset releases at
-most 3 ``evt_clk`` and 3 ``core_clk`` cycles (10.3 ns, 11 core cycles) after
-the port, well inside the 32 cycles.
+way. The partition's read side leaves an event reset within 5 core cycles of
+the port's rise, well inside the 32 cycles.
 
 The stream FIFO's ``out_clk`` side and the stream ports are reset by
 ``out_rst_n`` alone, so that a reset of another domain never drops
-``axis_tvalid`` without a handshake. After a core reset, the partitions flush
-every event until the first ``frame_start``, and the stream FIFO is emptied by
-a handshake. What each reset alone does at the ports, the minimum length of
-10 ns for every reset and its derivation are given in the interface document.
+``axis_tvalid`` without a handshake. Either reset empties the stream FIFO by
+a four-phase handshake, one for a core request with an ``out_clk``
+acknowledgement and one for an ``out_clk`` request with a core
+acknowledgement. Each request is held until it is acknowledged, and the write
+side stays in reset until the acknowledgement has been withdrawn, so the
+handshake needs no minimum reset length. The frame-buffer gate stays open
+while the write side is held. After a core reset the partitions flush every
+event until the first ``frame_start``. What each reset alone does at the
+ports, and each reset's minimum length with its derivation, are given in the
+interface document.
 
 Frame sequencing
 ----------------
@@ -242,7 +326,8 @@ buffer the results are discarded, the state is still cleared and an overrun
 is counted. With no quadrant enabled the sequencer steps the frame writer
 itself and writes a frame of zeros. Strobes out of turn are held or counted
 as the interface document states, together with the minimum gap of
-``1024/LANES + 104`` core cycles from ``frame_end`` to ``frame_start``.
+``1024/LANES + 90`` core cycles (1114 at one lane) from ``frame_end`` to
+``frame_start``.
 
 Floorplan
 ---------
@@ -383,7 +468,7 @@ that rests on them is an estimate.
    * - total
      - 470 of 941
 
-.. list-table:: Add-and-forward loop (write-stage register to accumulate register)
+.. list-table:: Add-and-forward loop (write-stage register back to itself)
    :header-rows: 1
    :widths: 70 30
 
@@ -391,10 +476,8 @@ that rests on them is an estimate.
      - ps
    * - write-stage register clock to output
      - 50
-   * - pixel compare and forward select
+   * - forward select, driven from a registered hit
      - 65
-   * - 16-bit wrapped interval
-     - 90
    * - 30-bit add
      - 130
    * - count saturation and freeze mux
@@ -402,7 +485,11 @@ that rests on them is an estimate.
    * - register setup and wire
      - 50
    * - total, closing in one cycle
-     - 420 of 913 (941 less 28 uncertainty)
+     - 330 of 913 (941 less 28 uncertainty)
+
+The pixel compare and the 16-bit interval of a forwarded word lie a stage
+earlier, outside the loop. The interval of a word read from a bank comes from
+the accumulate-stage register and meets the loop only at the adder input.
 
 **Frame strobes.** The input delay of 470 ps leaves 941 - 470 = 471 ps. Less
 the setup uncertainty (28 ps), the setup of the scan flop that takes the
@@ -461,9 +548,10 @@ on M9 at a 40 um pitch for each rail, VDD and VSS staggered, are the only
 sources given to sign-off, each fed over the straps under its pad.
 
 The static drop is at most 3% per rail, 18.9 mV of 0.63 V. The drops of the two
-levels add along the path from bump to rail, so the limit is shared: 1%
-(6.3 mV) inside a partition, from its M6 pins to its rails, and 2% (12.6 mV)
-at the top, from the bumps to the partition pins and to the spine's own rails.
+levels add along the path from bump to rail, so the limit is split between
+them. A partition gets 1% (6.3 mV), from its M6 pins to its rails, and the top
+2% (12.6 mV), from the bumps to the partition pins and to the spine's own
+rails.
 The top gets the larger share because its grid carries the current of all
 four partitions and the spine, while a partition's grid carries only its own
 over short distances. SRAM power is taken as 3 mW for each 256x64 (12 mW a

@@ -2,7 +2,7 @@
 
 from typing import NamedTuple, Optional, Sequence
 
-LANES = 2
+LANES = 1
 QUADRANTS = 4
 PIXELS = 1024
 BANKS = 4
