@@ -1,7 +1,7 @@
 package flx_pkg;
 
   // divider lanes per quadrant: 1, 2 or 4
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // pixel state
   localparam int ADDR_W = 10;

@@ -18,6 +18,10 @@ sdc = ["constraints/flx_quadrant.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# the frame buffer of the top, which the partition's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

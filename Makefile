@@ -1,0 +1,147 @@
+LEVEL ?= flx_quadrant
+THREADS ?= 8
+CLOCK_PERIOD ?= 941
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+LEVELS := flx_quadrant flx_top
+
+export PLATFORM_DIR KIT_DIR THREADS CLOCK_PERIOD
+export TMPDIR := /tmp
+
+.DELETE_ON_ERROR:
+.PHONY: all kit synth floorplan pdn gpl place views check picture place-all ci-quadrant clean-level FORCE
+FORCE:
+
+all: place-all
+
+# run-time copies of the kit's slow, typical and fast cell views
+KIT_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_211120.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_220122.lib.gz))))
+KIT_LIBS += $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+kit: $(KIT_DIR)/kit.done
+$(KIT_DIR)/kit.done: $(KIT_DIR)/kit.sha256
+	mkdir -p $(KIT_DIR)/lib
+	for lib in $(KIT_LIBS); do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gunzip -c $$lib > $(KIT_DIR)/lib/$$name ;; *) cp $$lib $(KIT_DIR)/lib/$$name ;; esac; \
+	done
+	touch $@
+
+# content stamps: a stamp is rewritten only when the hash of its inputs changes, so make
+# reruns a stage on changed content and never on a changed date alone
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do sha256sum $$file; done; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+$(KIT_DIR)/kit.sha256: FORCE
+	$(call content_stamp,$@,$(KIT_LIBS),$(KIT_LIBS))
+
+rtl_files = $(shell $(PYTHON) flow/rtl_files.py $(1) $(RTL_DIRS))
+RTL_DIRS ?= rtl
+func_sdc = constraints/$(1).func.sdc
+sdc_files = $(wildcard constraints/$(1).*.sdc)
+
+OR_RUN = $(OPENROAD) -no_init -threads $(THREADS) -exit
+
+# one set of rules for each level
+define level_rules
+$(1)_RTL := $$(call rtl_files,$(1))
+$(1)_SDC := $$(call func_sdc,$(1))
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$($(1)_SDC)
+
+build/$(1)/synth.sha256: $(KIT_DIR)/kit.sha256 FORCE
+	$$(call content_stamp,$$@,$(KIT_DIR)/kit.sha256 $$($(1)_RTL) flow/synth.tcl flow/abc_delay.script flow/rtl_files.py,$$(CLOCK_PERIOD) $$($(1)_RTL) $$(BLACKBOXES_$(1)))
+build/$(1)/1_synth.v: build/$(1)/synth.sha256 | kit
+	mkdir -p build/$(1)/logs
+	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$(BLACKBOXES_$(1))" ABC_SCRIPT=flow/abc_delay.script \
+	  $(YOSYS) -c flow/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+
+build/$(1)/floorplan.sha256: build/$(1)/synth.sha256 $$(VIEW_STAMPS_$(1)) FORCE
+	$$(call content_stamp,$$@,build/$(1)/synth.sha256 $$(VIEW_STAMPS_$(1)) flow/common.tcl flow/settings_$(1).tcl \
+	  flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl $$(call sdc_files,$(1)),$$(THREADS))
+build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sha256 | build/$(1)/1_synth.v $$(VIEWS_$(1))
+	$$($(1)_ENV) $(OR_RUN) flow/floorplan.tcl > build/$(1)/logs/2_floorplan.log 2>&1 || { tail -20 build/$(1)/logs/2_floorplan.log; exit 1; }
+
+build/$(1)/pdn.sha256: build/$(1)/floorplan.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/floorplan.sha256 flow/pdn.tcl flow/pdn_$(1).tcl,$$(THREADS))
+build/$(1)/3_pdn.odb: build/$(1)/pdn.sha256 | build/$(1)/2_floorplan.odb
+	$$($(1)_ENV) $(OR_RUN) flow/pdn.tcl > build/$(1)/logs/3_pdn.log 2>&1 || { tail -20 build/$(1)/logs/3_pdn.log; exit 1; }
+
+build/$(1)/gpl.sha256: build/$(1)/pdn.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/pdn.sha256 flow/gpl.tcl flow/scan_stitch.tcl,$$(THREADS))
+build/$(1)/4_gpl.odb: build/$(1)/gpl.sha256 | build/$(1)/3_pdn.odb
+	$$($(1)_ENV) $(OR_RUN) flow/gpl.tcl > build/$(1)/logs/4_gpl.log 2>&1 || { tail -20 build/$(1)/logs/4_gpl.log; exit 1; }
+
+build/$(1)/place.sha256: build/$(1)/gpl.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/gpl.sha256 flow/place.tcl,$$(THREADS))
+build/$(1)/5_place.odb: build/$(1)/place.sha256 | build/$(1)/4_gpl.odb
+	$$($(1)_ENV) $(OR_RUN) flow/place.tcl > build/$(1)/logs/5_place.log 2>&1 || { tail -20 build/$(1)/logs/5_place.log; exit 1; }
+
+build/$(1)/placed.png: build/$(1)/5_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py build/$(1)/5_place.def $$@ $$(PICTURE_LEFS_$(1))
+
+build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb tests/check_floorplan.py flow/settings_$(1).tcl
+	$$($(1)_ENV) $(OR_RUN) -python tests/check_floorplan.py $(1) build/$(1)/5_place.odb > $$@.tmp || \
+	  { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+endef
+
+# the top reads the partition as a hardened block
+BLACKBOXES_flx_top := flx_quadrant
+VIEWS_flx_top := build/flx_quadrant/views/flx_quadrant.lef build/flx_quadrant/views/flx_quadrant_ss.lib
+VIEW_STAMPS_flx_top := build/flx_quadrant/views.sha256
+PICTURE_LEFS_flx_top := build/flx_quadrant/views/flx_quadrant.lef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition abstract: LEF and one timing view a session, each from an SDC without driving cells
+build/flx_quadrant/views.sha256: build/flx_quadrant/place.sha256 FORCE
+	$(call content_stamp,$@,build/flx_quadrant/place.sha256 flow/abstract.tcl,)
+build/flx_quadrant/views/flx_quadrant_ss.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/5_place.odb
+	mkdir -p build/flx_quadrant/views
+	$(flx_quadrant_ENV) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/6_abstract_ss.log 2>&1 || { tail -20 build/flx_quadrant/logs/6_abstract_ss.log; exit 1; }
+build/flx_quadrant/views/flx_quadrant_tt.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_ss.lib
+	$(flx_quadrant_ENV) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/6_abstract_tt.log 2>&1 || { tail -20 build/flx_quadrant/logs/6_abstract_tt.log; exit 1; }
+build/flx_quadrant/views/flx_quadrant_ff.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_tt.lib
+	$(flx_quadrant_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/6_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/6_abstract_ff.log; exit 1; }
+build/flx_quadrant/views/flx_quadrant.lef: build/flx_quadrant/views/flx_quadrant_ss.lib
+
+# stage targets for LEVEL
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+gpl: build/$(LEVEL)/4_gpl.odb
+place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/placed.png build/$(LEVEL)/reports/check_floorplan.txt
+views: build/flx_quadrant/views/flx_quadrant_ss.lib build/flx_quadrant/views/flx_quadrant_tt.lib \
+  build/flx_quadrant/views/flx_quadrant_ff.lib
+check: build/$(LEVEL)/reports/check_floorplan.txt
+picture: build/$(LEVEL)/placed.png
+
+place-all:
+	$(MAKE) place LEVEL=flx_quadrant
+	$(MAKE) views
+	$(MAKE) place LEVEL=flx_top
+
+# partition through global placement, with the gate checks of CI
+ci-quadrant: build/flx_quadrant/4_gpl.odb
+	LEVEL=flx_quadrant BUILD_DIR=build/flx_quadrant SDC_FILE=$(flx_quadrant_SDC) \
+	  $(OR_RUN) flow/ci_checks.tcl > build/flx_quadrant/logs/ci_checks.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" build/flx_quadrant/logs/ci_checks.log; \
+	  [ $$status -eq 0 ] || { tail -5 build/flx_quadrant/logs/ci_checks.log; exit 1; }
+	LEVEL=flx_quadrant BUILD_DIR=build/flx_quadrant $(OR_RUN) -python tests/check_floorplan.py \
+	  flx_quadrant build/flx_quadrant/4_gpl.odb --stage gpl
+
+clean-level:
+	rm -rf build/$(LEVEL)
