@@ -15,7 +15,7 @@ export PLATFORM_DIR KIT_DIR THREADS CLOCK_PERIOD
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn gpl place views check picture place-all ci-quadrant clean-level FORCE
+.PHONY: all kit synth floorplan pdn gpl place views check picture place-all ci-quadrant ci clean-level FORCE
 FORCE:
 
 all: place-all
@@ -142,6 +142,11 @@ ci-quadrant: build/flx_quadrant/4_gpl.odb
 	  [ $$status -eq 0 ] || { tail -5 build/flx_quadrant/logs/ci_checks.log; exit 1; }
 	LEVEL=flx_quadrant BUILD_DIR=build/flx_quadrant $(OR_RUN) -python tests/check_floorplan.py \
 	  flx_quadrant build/flx_quadrant/4_gpl.odb --stage gpl
+
+# the landing checks: model, lane, four-state check, bench and mutants at both levels, the partition
+# through global placement, and the early sign-off of both levels
+ci:
+	bash tests/ci.sh
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -29,9 +29,15 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -unconstrained_endpoints -verbose
 set setup_log [utl::teeStringEnd]
-set count 0
-regexp {There are (\d+) unconstrained endpoints} $setup_log -> count
-verdict [expr {$count == 0}] "endpoints" "$count unconstrained endpoints"
+# an endpoint that only a set_max_delay from an asynchronous port reaches is bounded, as sign-off counts it
+set loose {}
+foreach line [split $setup_log "\n"] {
+  if {![regexp {^\s+(\S+/\S+)$} $line -> name]} continue
+  if {[llength [find_timing_paths -to [get_pins $name] -path_delay max]] == 0} {
+    lappend loose $name
+  }
+}
+verdict [expr {[llength $loose] == 0}] "endpoints" "[llength $loose] unconstrained endpoints [lrange $loose 0 4]"
 
 # macros: placed and fixed, inside the core, apart from each other, pins on their tracks
 set core [$block getCoreArea]

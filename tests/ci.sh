@@ -1,0 +1,118 @@
+#!/usr/bin/env bash
+# usage: tests/ci.sh [step ...]; with no step, every step
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+  steps=(model lane xcheck function_top function_quadrant flow early_quadrant early_top)
+fi
+
+passed=0
+failed=0
+missed=()
+
+# the flow runs beside the simulations: partition through global placement, top synthesis
+flow_started=0
+start_flow() {
+  if [ $flow_started -eq 0 ]; then
+    ( make ci-quadrant THREADS=4 && make synth LEVEL=flx_top THREADS=4 ) > build/ci/flow.log 2>&1 &
+    flow_pid=$!
+    flow_started=1
+  fi
+}
+
+wait_flow() {
+  wait $flow_pid
+  flow_status=$?
+  flow_started=2
+}
+
+verdict() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+}
+
+# a signoff run passes on SIGNOFF PASS or PARTIAL, and fails on anything else
+signoff_step() {
+  local name=$1
+  shift
+  signoff run "$@" --out "build/ci/$name" > "build/ci/$name.log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|ERROR)|^ +(fail|error|note)|^SIGNOFF" "build/ci/$name.log"
+  if [ $status -ne 0 ] || ! grep -qE "^SIGNOFF (PASS|PARTIAL)" "build/ci/$name.log"; then
+    return 1
+  fi
+}
+
+for step in "${steps[@]}"; do
+  case $step in
+    flow|early_quadrant|early_top) start_flow ;;
+  esac
+done
+
+for step in "${steps[@]}"; do
+  echo "== $step"
+  case $step in
+    model)
+      python3 -m pytest -q tests/test_model.py > build/ci/model.log 2>&1
+      status=$?
+      tail -n 1 build/ci/model.log ;;
+    lane)
+      bash tests/lane/run.sh > build/ci/lane.log 2>&1
+      status=$?
+      tail -n 1 build/ci/lane.log ;;
+    xcheck)
+      bash tests/xcheck.sh
+      status=$? ;;
+    function_top)
+      signoff_step function_top signoff/flx_top.toml --only lock,design,bench,mutants -j 8
+      status=$? ;;
+    function_quadrant)
+      signoff_step function_quadrant signoff/flx_quadrant.toml --only lock,design,bench,mutants -j 8
+      status=$? ;;
+    flow)
+      [ $flow_started -eq 1 ] && wait_flow
+      grep -E "^(PASS|FAIL)" build/ci/flow.log
+      status=$flow_status ;;
+    early_quadrant)
+      [ $flow_started -eq 1 ] && wait_flow
+      if [ $flow_status -ne 0 ]; then
+        echo "no placed partition to judge"
+        status=1
+      else
+        signoff_step early_quadrant signoff/flx_quadrant.toml --early build/flx_quadrant/4_gpl.odb -j 4
+        status=$?
+      fi ;;
+    early_top)
+      [ $flow_started -eq 1 ] && wait_flow
+      if [ ! -s build/flx_top/1_synth.v ]; then
+        echo "no synthesized top to judge"
+        status=1
+      else
+        signoff_step early_top signoff/flx_top.toml --early build/flx_top/1_synth.v -j 4
+        status=$?
+      fi ;;
+    *)
+      echo "unknown step $step"
+      status=1 ;;
+  esac
+  verdict "$step" "$status"
+done
+
+[ $flow_started -eq 1 ] && wait_flow
+
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
