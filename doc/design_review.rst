@@ -144,6 +144,17 @@ the first specification, worked against the event FIFO as built.
        partition, which leaves 11.3 ns from the read side's reset to its
        first sample of the write pointer.
      - ``+test=reset_min``
+   * - 14
+     - After a core reset the sequencer took a ``frame_start`` from the fifth
+       core edge on, but the event sides of the FIFOs leave reset and enable
+       up to about 13 core cycles after the core. A sensor that sends the
+       first event 4 cycles after that strobe loses the frame's first one or
+       two events in every quadrant (EVENTS reads 298 for 300 sent).
+     - serious
+     - A ``frame_start`` is taken only after the 32-cycle gate hold that
+       follows a core reset, and one inside the hold is counted as early.
+       The flush ends only with a strobe that is taken.
+     - ``+test=core_reset``
 
 The read-modify-write pipeline showed no fault. Forwarding at distances 1
 and 2, the stall at distance 3, the issue-to-write-back count of 4 and the

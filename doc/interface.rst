@@ -728,6 +728,10 @@ Requests that meet
        rule above.
    * - ``frame_start`` while one is pending, or in RUN
      - Ignored. The early count in STROBE_ERRORS goes up by one.
+   * - ``frame_start`` in WAIT within the 32-cycle hold after a core reset
+     - Ignored. The early count goes up by one. The event sides of the
+       FIFOs leave reset and enable later than the core, so a frame started
+       then would lose its first events.
    * - ``frame_end`` in WAIT, DRAIN or CONVERT
      - Ignored. The late count goes up by one.
    * - ``frame_start`` and ``frame_end`` in one cycle
@@ -765,8 +769,11 @@ A reset of ``core_rst_n`` alone returns the core domain to its reset state:
   discarded without being counted.
 - After the reset every gate stays open in WAIT and ``ctl_flush`` is 1
   (STATUS [12]). Every event that arrives is popped and discarded, with no
-  pixel access and no count, until the first ``frame_start``. ``ctl_flush``
-  falls in the cycle after that ``frame_start`` is registered, and the
+  pixel access and no count, until the first ``frame_start`` that the
+  sequencer takes. A ``frame_start`` is taken only once the 32-cycle gate
+  hold after the reset has ended (see `First transfer after a reset`_), by
+  which time the event sides of every FIFO have left reset and are enabled.
+  ``ctl_flush`` falls in the cycle after that ``frame_start`` is registered, and the
   partitions stop flushing one cycle later. This removes the events that the
   sensor goes on sending for an interrupted frame. Its ``frame_end`` then
   comes in WAIT and is counted as late.
@@ -925,9 +932,11 @@ the rise.
    * - Reset
      - First transfers
    * - ``core_rst_n``
-     - A strobe on edges 1 to 3 is ignored and not counted. A strobe from
-       edge 5 on is taken. On edge 4 either may happen. The AXI4-Lite port
-       is not affected.
+     - A strobe on edges 1 to 3 is ignored and not counted. A strobe on
+       edges 5 to 33 is ignored and counted as an early start, since the
+       gate hold of 32 cycles after the reset is still running. A strobe
+       from edge 35 on is taken. On edges 4 and 34 either may happen. The
+       AXI4-Lite port is not affected.
    * - ``evt_n_rst_n``, ``evt_s_rst_n``
      - Events on edges 1 to 5 are discarded. Events from edge 8 on are
        accepted. On edges 6 and 7, each event is either accepted or

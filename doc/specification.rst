@@ -308,7 +308,9 @@ acknowledgement. Each request is held until it is acknowledged, and the write
 side stays in reset until the acknowledgement has been withdrawn, so the
 handshake needs no minimum reset length. The frame-buffer gate stays open
 while the write side is held. After a core reset the partitions flush every
-event until the first ``frame_start``. What each reset alone does at the
+event until the first ``frame_start`` that the sequencer takes, which is
+one after the 32-cycle gate hold, since the event sides of the FIFOs leave
+reset and enable later than the core. What each reset alone does at the
 ports, and each reset's minimum length with its derivation, are given in the
 interface document.
 

@@ -81,7 +81,9 @@ module flx_sequencer
   assign all_idle = &(quadrant_idle | ~frame_enable);
   assign all_done = &(done | ~frame_enable);
 
-  assign begin_frame = current == WAIT && (start_strobe || pending);
+  // a start inside the hold after a core reset is refused, because the event sides of the
+  // fifos leave reset and enable later than the core and would drop the frame's first events
+  assign begin_frame = current == WAIT && (start_strobe || pending) && !buffer_hold;
   assign finish_frame = current == RUN && end_strobe;
   assign begin_convert = current == DRAIN && drain_count == '0 && all_idle;
   assign finish_convert = current == CONVERT && written && all_done;
@@ -116,7 +118,7 @@ module flx_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_flush <= 1'b1;
-    end else if (start_strobe) begin
+    end else if (begin_frame) begin
       ctl_flush <= 1'b0;
     end
   end
@@ -249,7 +251,7 @@ module flx_sequencer
   logic early_event;
   logic late_event;
 
-  assign early_event = start_strobe && (current == RUN || pending);
+  assign early_event = start_strobe && (current == RUN || pending || buffer_hold);
   assign late_event = end_strobe && current != RUN;
 
   always_ff @(posedge clk) begin
