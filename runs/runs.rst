@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates (10% on the SRAM views,
+which are typical only, so their figures are estimates), setup uncertainty of 3% of the period,
+8 ps of hold uncertainty, scan flops and regional clock gates in, and ideal clocks. Overflow is
+the global router's estimate at the end of placement. No run has reached routing, so no DRC
+count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - Cell area (um2)
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+   * - q1, two lanes, 10% growth
+     - flx_quadrant
+     - detailed placement
+     - 30,175
+     -
+     - 52.0%
+     - -9.9
+     - -109
+     -
+     -
+     - not routed
+   * - q2, two lanes, 3% growth
+     - flx_quadrant
+     - detailed placement
+     - 32,623
+     -
+     - 55.6%
+     - -12.3
+     - -254.5
+     -
+     -
+     - not routed
+   * - q3, one lane
+     - flx_quadrant
+     - detailed placement
+     - 22,438
+     - 2,746
+     - 55.6%
+     - -8.6
+     - -122.2
+     - +28.4
+     - 0
+     - not routed
+   * - t1, channel rounding
+     - flx_top
+     - detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - not routed
+   * - t2
+     - flx_top
+     - detailed placement
+     - 11,747
+     - 1,152
+     - 13.0% (macros dominate)
+     - +39.6
+     - 0
+     - +47.9
+     - 0
+     - not routed
+
+Runs q3 and t2 were made from commit 02a246f with 8 threads (``make place-all``). Earlier runs
+were made on the way to it and are kept for their decisions. Records: `partition size and
+lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_.
+
+.. image:: flx_quadrant_placed.png
+   :width: 45%
+
+.. image:: flx_top_placed.png
+   :width: 45%
