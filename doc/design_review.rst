@@ -7,7 +7,8 @@ boundaries, the clock and power plans and the design's own hazards. Each row
 below is a fault that was shown with a failing case, with its fix as now
 specified and the test or run that covers it. Rows 10 to 12 were found later
 and hold for the plan as first written. Row 13 holds for the reset lengths of
-the first specification, worked against the event FIFO as built.
+the first specification, worked against the event FIFO as built, and row 14
+was found by the testbench on the first RTL.
 
 .. list-table::
    :header-rows: 1
