@@ -291,12 +291,7 @@ module flx_divider_lane
   // q[i]*D[j] with j < i is zero, and one with i + j > 30 falls outside the modulus
   always_comb begin
     for (int i = 0; i < FLUX_W; i++) begin
-      check_rows[i] = '0;
-      for (int j = i; j < SUM_W; j++) begin
-        if (i + j < CHECK_W) begin
-          check_rows[i][i+j] = estimate8[i] & divisor_pipe[8][j];
-        end
-      end
+      check_rows[i] = (CHECK_W'(divisor_pipe[8]) & ({CHECK_W{1'b1}} << i) & {CHECK_W{estimate8[i]}}) << i;
     end
     check_rows[FLUX_W] = CHECK_W'(divisor_pipe[8]);
     check_rows[FLUX_W+1] = ~{count_low_pipe[8], 16'b0};

@@ -6,9 +6,9 @@ module flx_reciprocal_table (
 
   // reciprocal of the interval midpoint to 10 fraction bits, leading one dropped;
   // the lane estimate stays within 0.8951 below the quotient
-  // a packed constant rather than a case statement, so that synthesis builds logic and never
-  // a read-only memory, which would pull the neighbouring registers into the lookup
-  localparam logic [255:0][8:0] SEEDS = {
+  // one flat constant read with a part-select, because synthesis turned a case statement into a
+  // read-only memory that took in the neighbouring registers, and Icarus has no packed-array parameters
+  localparam logic [2303:0] SEEDS = {
     9'd1,
     9'd2,
     9'd3,
@@ -267,6 +267,6 @@ module flx_reciprocal_table (
     9'd510
   };
 
-  assign seed = SEEDS[index];
+  assign seed = SEEDS[index * 9 +: 9];
 
 endmodule

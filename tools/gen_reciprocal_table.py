@@ -71,9 +71,9 @@ def main():
         "",
         f"  // reciprocal of the interval midpoint to {SEED_BITS} fraction bits, leading one dropped;",
         f"  // the lane estimate stays within {float(shortfall):.4f} below the quotient",
-        "  // a packed constant rather than a case statement, so that synthesis builds logic and never",
-        "  // a read-only memory, which would pull the neighbouring registers into the lookup",
-        f"  localparam logic [{2 ** INDEX_BITS - 1}:0][{width - 1}:0] SEEDS = {{",
+        "  // one flat constant read with a part-select, because synthesis turned a case statement into a",
+        "  // read-only memory that took in the neighbouring registers, and Icarus has no packed-array parameters",
+        f"  localparam logic [{2 ** INDEX_BITS * width - 1}:0] SEEDS = {{",
     ]
     for index in reversed(range(2 ** INDEX_BITS)):
         separator = "," if index > 0 else ""
@@ -81,7 +81,7 @@ def main():
     lines += [
         "  };",
         "",
-        "  assign seed = SEEDS[index];",
+        f"  assign seed = SEEDS[index * {width} +: {width}];",
         "",
         "endmodule",
         "",
