@@ -56,4 +56,18 @@ normalization), and the SRAM read path through the bank mux and forward mux has 
         -3.7      8  core_rst_n   u_rmw_pipe.read_forward_reg/D      (before the last repair pass)
         -8.6      6  core_rst_n   u_converter.g_lane[0].u_lane.in_count[5]_reg/D
 
+Run q4, from commit c528aa4, repeats q3 after the lane's table changed form (proved equivalent)
+and the sequencer's strobe rule changed. It lands at 55.6% with 22,843 placed cells and the same
+picture: every failing path starts at ``core_rst_n`` (worst -15.1 ps, TNS -240.2 ps), while the
+worst path between registers has +91.1 ps::
+
+    slack_ps stages  startpoint                                   endpoint
+       -15.1      6  core_rst_n                                   u_converter.g_lane[0].u_lane.in_sum[24]_reg/D
+        91.1     18  u_converter.g_lane[0].u_lane.in_count[3]_reg u_converter.g_lane[0].u_lane.difference_sum1[16]_reg/D
+
+The reset input is the one structural miss. Its 480 ps budget leaves about 430 ps for a fan-out
+of about 2,700 flops, and the placement-stage repair does not build that tree well. It is within
+the 5% of the period allowed at this stage; the fix belongs with the clock tree and reset
+distribution of the next stage.
+
 Not checked here: clock tree, routing, hold repair, shift-mode timing in the flow.

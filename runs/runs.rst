@@ -54,6 +54,17 @@ count exists yet.
      - +28.4
      - 0
      - not routed
+   * - q4, one lane
+     - flx_quadrant
+     - detailed placement
+     - 22,843
+     - 2,788
+     - 55.6%
+     - -15.1
+     - -240.2
+     - +20.6
+     - 0
+     - not routed
    * - t1, channel rounding
      - flx_top
      - detailed placement
@@ -76,9 +87,23 @@ count exists yet.
      - +47.9
      - 0
      - not routed
+   * - t3
+     - flx_top
+     - detailed placement
+     - 11,920
+     - 1,166
+     - 13.0% (macros dominate)
+     - +78.1
+     - 0
+     - +47.9
+     - 0
+     - not routed
 
-Runs q3 and t2 were made from commit 02a246f with 8 threads (``make place-all``). Earlier runs
-were made on the way to it and are kept for their decisions. Records: `partition size and
+Runs q3 and t2 were made from commit 02a246f and runs q4 and t3 from commit c528aa4, each with
+8 threads (``make place-all``). Between them the sequencer's strobe rule after a core reset and
+the form of the lane's reciprocal table changed (the lane was proved equivalent). Earlier runs were
+made on the way and are kept for their decisions; their figures are those the flow printed at the
+time, and their logs were not kept. Records: `partition size and
 lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_.
 
 .. image:: flx_quadrant_placed.png

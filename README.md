@@ -29,7 +29,7 @@ the full sign-off run are the next stage of work.
 
 ## Targets and measured results
 
-Figures are from commit 02a246f (`make place-all`, 8 threads) for the layout and from the
+Figures are from commit c528aa4 (`make place-all`, 8 threads, runs q4 and t3) for the layout and from the
 sign-off tool's `bench` and `mutants` checks for the function, except where a row names another
 run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs (whose
 views are typical only, so SRAM-related figures are estimates), uncertainty in, and ideal clocks,
@@ -37,15 +37,15 @@ after detailed placement. The run records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period | 941 ps | partition WNS -8.6 ps (TNS -122 ps), top +39.6 ps, placed, ideal clocks | runs q3, t2 |
-| Hold | 8 ps uncertainty, SS and FF | +28.4 ps (partition), +47.9 ps (top) at SS, placed; FF not run | runs q3, t2 |
+| core_clk period | 941 ps | partition WNS -15.1 ps (TNS -240 ps, all on the `core_rst_n` input; +91 ps between registers), top +78.1 ps, placed, ideal clocks | runs q4, t3 |
+| Hold | 8 ps uncertainty, SS and FF | +20.6 ps (partition), +47.9 ps (top) at SS, placed; FF not run | runs q4, t3 |
 | Setup uncertainty 3%, I/O budgets, derates, drivers, loads | as specified | in the SDC of every mode; early sign-off `sdc`, `constrained`, `exceptions` pass | `make ci` |
-| Partition size | about 22,000 cells | 21,703 mapped, 22,438 placed | run q3 |
-| Top's own size | about 12,000 cells | 7,389 mapped, 11,747 placed (the estimate was high) | run t2 |
-| Partition utilization | 56% | 55.6% | run q3 |
-| Channels between partitions | at most 12 um | 11.98 um | run t2 |
+| Partition size | about 22,000 cells | 22,141 mapped, 22,843 placed | run q4 |
+| Top's own size | about 12,000 cells | 7,534 mapped, 11,920 placed (the estimate was high) | run t3 |
+| Partition utilization | 56% | 55.6% | run q4 |
+| Channels between partitions | at most 12 um | 11.93 um | run t3 |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | settings and database checked | `tests/check_floorplan.py` |
-| SLVT share | at most 28% | 0% (RVT 78%, LVT 22% in the partition) | run q3 |
+| SLVT share | at most 28% | 0% (RVT 76%, LVT 24% in the partition) | run q4 |
 | Conversion | 1024/LANES + 48 = 1072 cycles | 1040 | bench `FIGURE convert_cycles` |
 | Issue to write-back | at most 5 cycles | 4 | RTL, `+test=hazards` |
 | core_clk insertion, skew, partition pin window | 595 / 300 ps, 100 / 80 ps, 20 ps | not built yet | |
