@@ -167,37 +167,72 @@ top never overrides a parameter of the partition.
 Size
 ----
 
-The first synthesis of the partition, with the flow's own script at
-``LANES`` = 2, gave 32,186 ASAP7 cells.
+Cell counts are ASAP7 cells from the flow's synthesis script, by unit before flattening; the
+flattened netlist differs by a few hundred buffers. The first synthesis of the partition used two
+divider lanes, the second one lane (run q4 at commit c528aa4 for the one-lane and top columns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
-   * - Unit
-     - Cells at ``LANES`` = 2
-   * - converter, with two divider lanes of about 9,600 cells each
+   * - Partition unit
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - converter with its divider lanes
      - 19,990
+     - 10,294
+   * - of which each divider lane
+     - about 9,600
+     - 9,588
    * - valid array
+     - 6,274
      - 6,274
    * - event FIFO
      - 2,912
+     - 2,912
    * - read-modify-write pipeline
+     - 2,073
      - 2,073
    * - counters
      - 801
+     - 801
    * - remaining partition logic
+     - 136
      - 136
    * - partition
      - 32,186
+     - 22,490
 
-The divider lanes set the size. Removing one of them takes the partition to
-about 22,500 cells, the nearest of the accepted lane counts to the planned
-22,000, so ``LANES`` is 1 and every figure that depends on it is given here
-at one lane. The top's own logic maps to about 5,300 cells, far under the
-plan's 12,000, because the plan's estimate was high. No logic is added to
-reach a size, so the block holds about 5,300 + 4 x 22,500 = 95,300 cells and
-20 macros before scan, clock tree and repair.
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Top unit
+     - Cells
+   * - stream FIFO
+     - 3,765
+   * - register file
+     - 1,524
+   * - sequencer
+     - 1,383
+   * - frame writer
+     - 857
+   * - frame reader
+     - 840
+   * - reset control
+     - 113
+   * - remaining top logic
+     - 117
+   * - top, partitions not included
+     - 8,599
+
+The divider lanes set the partition's size. One lane brings the partition to 22,490 cells
+(22,843 placed with scan and repair), the nearest of the accepted lane counts to the planned
+22,000, so ``LANES`` is 1 and every figure that depends on it is given here at one lane. The top's
+own logic is about 8,600 cells before flattening (7,534 flat, 11,920 placed with its buffers),
+under the plan's 12,000, because the plan's estimate was high. No logic is added to reach a size,
+so the block holds about 4 x 22,800 + 11,900 = 103,100 placed cells and 20 macros before the
+clock tree and hold repair.
 
 Clocks and modes
 ----------------
