@@ -13,11 +13,11 @@ passed=0
 failed=0
 missed=()
 
-# the flow runs beside the simulations: partition through global placement, top synthesis
+# the flow runs beside the simulations: partition through global placement and its views, top synthesis
 flow_started=0
 start_flow() {
   if [ $flow_started -eq 0 ]; then
-    ( make ci-quadrant THREADS=4 && make synth LEVEL=flx_top THREADS=4 ) > build/ci/flow.log 2>&1 &
+    ( make ci-quadrant THREADS=4 && make views THREADS=4 && make synth LEVEL=flx_top THREADS=4 ) > build/ci/flow.log 2>&1 &
     flow_pid=$!
     flow_started=1
   fi
