@@ -1111,6 +1111,7 @@ module flx_tb;
   localparam int FRAME_GAP = PIXELS / LANES + 90;
 
   longint last_end_edge = -100000;
+  longint core_release = -100000;
 
   task automatic pulse_frame_start();
     @(posedge core_clk);
@@ -1188,9 +1189,9 @@ module flx_tb;
     end
   endtask
 
-  // the sensor keeps the minimum gap from frame_end to frame_start
+  // the sensor keeps the minimum gap from frame_end to frame_start, and the gate hold after a core reset
   task automatic wait_frame_gap();
-    while (core_cycle + 1 < last_end_edge + FRAME_GAP) begin
+    while (core_cycle + 1 < last_end_edge + FRAME_GAP || core_cycle < core_release + 40) begin
       @(posedge core_clk);
     end
   endtask
@@ -1223,6 +1224,11 @@ module flx_tb;
   task automatic start_frame_body();
     wait_frame_gap();
     pulse_frame_start();
+    frame_started();
+    core_cycles(4 + $urandom_range(0, 3));
+  endtask
+
+  function automatic void frame_started();
     flush_model = 1'b0;
     for (int q = 0; q < 4; q++) begin
       if (enables_in_force[q] && clear_pending[q]) begin
@@ -1233,8 +1239,7 @@ module flx_tb;
       clear_history(q);
     end
     frame_enables = enables_in_force;
-    core_cycles(4 + $urandom_range(0, 3));
-  endtask
+  endfunction
 
   bit end_frame_wait_done_arg;
   bit end_frame_request = 1'b0;
@@ -1544,6 +1549,7 @@ module flx_tb;
         @(posedge core_clk);
         core_rst_n <= #HOLD 1'b0;
         core_cycles(cycles_for(length_ns, period_ns, CORE_RESET_CYCLES));
+        core_release = core_cycle;
         core_rst_n <= #HOLD 1'b1;
       end
       if (mask & RESET_CFG) begin
@@ -1778,9 +1784,10 @@ module flx_tb;
   endfunction
 
   // pixels with a designed D around the edges of the flux rule
-  function automatic void add_edge_pixels(input int q, input logic [15:0] dead);
+  function automatic void add_edge_pixels(input int q, input logic [15:0] dead, input bit divider = 1'b0);
     int counts [7] = '{1, 2, 3, 5, 7, 13, 40};
     int shifts [6] = '{1, 2, 3, 8, 15, 16};
+    longint divider_pixels [4][2] = '{'{1, 32769}, '{2, 43691}, '{178, 1060491}, '{12290, 268479147}};
     longint targets [$];
     longint live;
     longint limit;
@@ -1817,6 +1824,16 @@ module flx_tb;
         pixel++;
       end
     end
+
+    // count and D pairs whose quotient hinges on single bits of the divider's final check
+    if (divider) begin
+      foreach (divider_pixels[i]) begin
+        if (divider_pixels[i][1] <= divider_pixels[i][0] * (65535 - longint'(dead))) begin
+          add_pixel(q, order[pixel], int'(divider_pixels[i][0]), divider_pixels[i][1] + divider_pixels[i][0] * dead);
+          pixel++;
+        end
+      end
+    end
   endfunction
 
   // traffic requests, served by one process
@@ -1850,7 +1867,7 @@ module flx_tb;
         TRAFFIC_HAZARD: add_hazard_groups(traffic_args[1], traffic_args[2]);
         TRAFFIC_ALTERNATING: add_alternating(traffic_args[1], traffic_args[2]);
         TRAFFIC_EVERY_PIXEL: add_every_pixel(traffic_args[1]);
-        default: add_edge_pixels(traffic_args[1], 16'(traffic_args[3]));
+        default: add_edge_pixels(traffic_args[1], 16'(traffic_args[3]), traffic_args[4] != 0);
       endcase
       traffic_request = 1'b0;
     end
@@ -1860,10 +1877,11 @@ module flx_tb;
   task automatic fifo_burst(input int q, input int count, input int pixel, input int step);
     logic [15:0] stamp;
 
+    // a longer first interval, so that losing the oldest entry changes the pixel's flux
     stamp = 16'($urandom);
     for (int i = 0; i < count; i++) begin
       push_stamp(q, pixel, stamp);
-      stamp = stamp + 16'(step);
+      stamp = stamp + 16'(i == 0 ? 3 * step : step);
     end
     fifo_room[q] = 16;
 
@@ -2051,7 +2069,7 @@ module flx_tb;
 
   // flux edges
   task automatic test_flux_edges();
-    logic [15:0] deads [2];
+    logic [15:0] deads [3];
 
     ready_mode = READY_RANDOM;
     ready_percent = 85;
@@ -2079,12 +2097,13 @@ module flx_tb;
     check_counters();
     drain_stream();
 
-    // designed D at the edges of the rule, including flux saturation
-    deads = '{16'd1000, 16'($urandom_range(0, 1) == 0 ? 0 : $urandom_range(1, 30000))};
+    // designed D at the edges of the rule, including flux saturation, and a dead time with
+    // alternating bits for the partial products of count * dead_time
+    deads = '{16'd1000, 16'h5A5A, 16'($urandom_range(0, 1) == 0 ? 0 : $urandom_range(1, 30000))};
     foreach (deads[d]) begin
       set_dead_time(deads[d]);
       for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_EDGE, q, 0, deads[d]);
+        traffic(TRAFFIC_EDGE, q, 0, deads[d], d == 1);
       end
       run_frame();
       check_counters();
@@ -2212,6 +2231,23 @@ module flx_tb;
     if (longint'(data) == old_events && old_events != 0) begin
       fail("EVENTS_3 kept its count over a clear");
     end
+
+    // a full fifo at each of its 16 slots, since a burst and a frame of one event move the
+    // write pointer on by 17
+    ready_mode = READY_ALWAYS;
+    for (int k = 0; k < 16; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        fifo_burst(q, 17, $urandom_range(0, PIXELS - 1), $urandom_range(10, 400));
+        traffic(TRAFFIC_MIX, q, 1, 0, 0, 40);
+      end
+      start_frame();
+
+      // the fifo is still full when the frame starts, so the event waits for the burst to drain
+      core_cycles(48);
+      end_frame();
+      drain_stream();
+    end
+    check_counters();
   endtask
 
   // core reset
@@ -2300,7 +2336,7 @@ module flx_tb;
     check_counters();
     drain_stream();
 
-    // reset in WAIT, then a strobe on edge 5
+    // reset in WAIT
     core_reset(10.0);
     check_reset_values();
     for (int q = 0; q < 4; q++) begin
@@ -2309,13 +2345,39 @@ module flx_tb;
     run_frame();
     check_counters();
     drain_stream();
+
+    // strobes on edges 5 and 33 fall in the gate hold, so they are ignored and counted as early,
+    // and the events sent meanwhile are flushed. a strobe on edge 35 starts a frame that keeps
+    // every event.
     hold_resets(RESET_CORE, 10.0);
     model_reset(RESET_CORE);
-    core_cycles(3);
+    fork
+      begin
+        core_cycles(3);
+        pulse_frame_start();
+        early_model++;
+        core_cycles(26);
+        pulse_frame_start();
+        early_model++;
+        pulse_frame_start();
+        frame_started();
+      end
+      begin
+        core_cycles(6);
+        for (int q = 0; q < 4; q++) begin
+          traffic(TRAFFIC_MIX, q, 6, 0, 0, 40);
+        end
+        send_queued();
+      end
+      begin
+        core_cycles(6);
+        check_status(STATE_WAIT);
+      end
+    join
+    core_cycles(4);
     for (int q = 0; q < 4; q++) begin
       traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
     end
-    start_frame();
     end_frame();
     check_counters();
     drain_stream();
