@@ -21,7 +21,7 @@ the full sign-off run are the next stage of work.
 | Specification, interface, integration notes, review table (`doc/`) | written |
 | Reference model (`model/`) and its golden frames (`tests/cases/`) | written, 26 model tests pass |
 | RTL of both levels, full size, one divider lane (`LANES` = 1) | complete |
-| Top-level testbench (12 runs) and mutants at both levels | see the targets table |
+| Top-level testbench (12 runs), mutants at both levels, four-state check | pass |
 | Constraints of both levels in `func` and `shift` | written; early sign-off passes |
 | Synthesis, floorplan, power grid, scan, placement of both levels | done, figures below |
 | Clock trees, routing, fill, GDS, hand-off views, full sign-off | open |
@@ -51,7 +51,28 @@ after detailed placement. The run records are in `runs/`.
 | core_clk insertion, skew, partition pin window | 595 / 300 ps, 100 / 80 ps, 20 ps | not built yet | |
 | cfg, evt and out clock trees | 350 ps, 80 ps skew | not built yet | |
 | Static IR drop | 1% partition, 2% top | not measured yet | |
-| Mutants | 85% of 30, 70% of 20 control | top: pass, 3 survivors | sign-off `mutants` |
+| Bench | every run passes | 12 of 12 on the RTL, 24 s of simulation | sign-off `bench` |
+| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | sign-off `mutants` |
+
+## Known weaknesses
+
+- The partition's only failing paths at placement start at the `core_rst_n` input, which fans out
+  to about 2,700 flops under a 480 ps budget. The reset distribution is to be rebuilt with the clock
+  tree.
+- Four surviving lane mutants (top: `error_sum5[7]` stuck at 0 and `error6[0]` inverted; partition:
+  two of the same kind) move only the quotient estimate, which the final correction step absorbs.
+  Every count and D with a quotient of 8192 or more was searched with no change in the result;
+  below that the argument rests on the error bound that `tools/gen_reciprocal_table.py` checks,
+  not on an exhaustive search.
+- One surviving control mutant in the partition (`flx_rmw_pipe.sv`, the accumulate stage left out
+  of the busy term) can raise `sts_idle` one cycle early. The top-level bench cannot see it; a
+  partition-level bench would.
+- The divider lane's data registers, the reset synchronizers and the top's reset register have no
+  reset of their own; every other flop resets synchronously. The lane's data is used only under
+  its reset valid pipeline.
+- The top is 245.0 x 197.4 um, about 7 um taller than the plan's 190 um, since two partitions of
+  90.7 um and the 12 um channel stand in each column.
+- No clock tree, routing, DRC, LVS, drop analysis or fast-corner timing has been run yet.
 
 ## Build and test
 
