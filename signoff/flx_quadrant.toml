@@ -78,3 +78,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.85]
 output_ns = [0.0, 4.85]
+
+# partition bench: sts_idle cycle by cycle, counters, conversion and flux at the ports
+[[extra_bench]]
+top = "flx_quadrant_tb"
+files = ["tb/flx_quadrant_tb.sv"]
+plusargs = ["+test=idle", "+test=convert"]

@@ -52,7 +52,7 @@ after detailed placement. The run records are in `runs/`.
 | cfg, evt and out clock trees | 350 ps, 80 ps skew | not built yet | |
 | Static IR drop | 1% partition, 2% top | not measured yet | |
 | Bench | every run passes | 12 of 12 on the RTL, 24 s of simulation | sign-off `bench` |
-| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20; partition 28 of 30 and 20 of 20 with its own bench (19 of 20 by the top bench alone) | sign-off `mutants` |
 
 ## Known weaknesses
 
@@ -64,9 +64,10 @@ after detailed placement. The run records are in `runs/`.
   Every count and D with a quotient of 8192 or more was searched with no change in the result;
   below that the argument rests on the error bound that `tools/gen_reciprocal_table.py` checks,
   not on an exhaustive search.
-- One surviving control mutant in the partition (`flx_rmw_pipe.sv`, the accumulate stage left out
-  of the busy term) can raise `sts_idle` one cycle early. The top-level bench cannot see it; a
-  partition-level bench would.
+- One control mutant in the partition (`flx_rmw_pipe.sv`, the accumulate stage left out of the
+  busy term) raises `sts_idle` one cycle early. The top-level bench cannot see it; the partition's
+  own bench `tb/flx_quadrant_tb.sv` catches it, but a release counts the design's main bench only.
+  That bench covers idle timing, counters and conversion, not resets, drops or stalls.
 - The divider lane's data registers, the reset synchronizers and the top's reset register have no
   reset of their own; every other flop resets synchronously. The lane's data is used only under
   its reset valid pipeline.
@@ -100,7 +101,7 @@ of the flow reruns when the content of its inputs changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `flx_pkg.sv` holds `LANES` and the widths |
-| `tb/` | testbench, protocol checkers, four-state check, behavioural macro models |
+| `tb/` | top-level and partition testbenches, protocol checkers, four-state check, behavioural macro models |
 | `model/` | reference model and golden-case generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
