@@ -236,7 +236,7 @@ module flx_quadrant_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic send(int pixel, logic [TIME_W-1:0] stamp);
     @(posedge evt_clk);
     #(EVENT_DRIVE_NS);
