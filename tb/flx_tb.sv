@@ -761,31 +761,7 @@ module flx_tb;
   endfunction
 
   // builds the frame that the stream must carry and clears the converted state
-  logic [3:0] expect_frame_enables_arg;
-  logic [15:0] expect_frame_dead_arg;
-  bit expect_frame_keep_arg;
-  bit expect_frame_request = 1'b0;
-
-  task automatic expect_frame(input logic [3:0] enables, input logic [15:0] dead, input bit keep);
-    while (expect_frame_request) begin
-      @(posedge core_clk);
-    end
-    expect_frame_enables_arg = enables;
-    expect_frame_dead_arg = dead;
-    expect_frame_keep_arg = keep;
-    expect_frame_request = 1'b1;
-    wait (!expect_frame_request);
-  endtask
-
-  initial begin
-    forever begin
-      wait (expect_frame_request);
-      expect_frame_body(expect_frame_enables_arg, expect_frame_dead_arg, expect_frame_keep_arg);
-      expect_frame_request = 1'b0;
-    end
-  end
-
-  task automatic expect_frame_body(input logic [3:0] enables, input logic [15:0] dead, input bit keep);
+  function automatic void expect_frame(input logic [3:0] enables, input logic [15:0] dead, input bit keep);
     int slot;
     logic [15:0] flux;
     logic [15:0] mask;
@@ -820,7 +796,7 @@ module flx_tb;
       expect_size++;
       buffer_turn = 1 - buffer_turn;
     end
-  endtask
+  endfunction
 
   // written frames that still hold a buffer or may still reach the port
   function automatic int frames_outstanding();
@@ -1105,6 +1081,7 @@ module flx_tb;
     overruns_model = 0;
     early_model = 0;
     late_model = 0;
+    cfg_cycles(4);
   endtask
 
   // frame strobes
@@ -1125,6 +1102,27 @@ module flx_tb;
     frame_end <= #HOLD 1'b1;
     last_end_edge = core_cycle + 2;
     @(posedge core_clk);
+    frame_end <= #HOLD 1'b0;
+  endtask
+
+  // strobes out of turn, which the sequencer ignores and counts
+  task automatic early_frame_start();
+    pulse_frame_start();
+    early_model++;
+  endtask
+
+  task automatic late_frame_end();
+    pulse_frame_end();
+    late_model++;
+  endtask
+
+  task automatic pulse_both_strobes();
+    @(posedge core_clk);
+    frame_start <= #HOLD 1'b1;
+    frame_end <= #HOLD 1'b1;
+    last_end_edge = core_cycle + 2;
+    @(posedge core_clk);
+    frame_start <= #HOLD 1'b0;
     frame_end <= #HOLD 1'b0;
   endtask
 
@@ -1714,12 +1712,16 @@ module flx_tb;
     end
   endtask
 
-  // checks after every reset
-  task automatic check_reset_values();
+  task automatic check_settings();
     check_register(REG_ID, ID_VALUE);
     check_register(REG_PARAMS, LANES);
     check_register(REG_ENABLE, enable_reg);
     check_register(REG_DEAD_TIME, dead_reg);
+  endtask
+
+  // checks after every reset
+  task automatic check_reset_values();
+    check_settings();
     check_register(REG_STATUS, {19'd0, flush_model, enables_in_force, 8'd0});
     check_register(REG_FRAMES, 0);
     check_register(REG_OVERRUNS, 0);
@@ -1873,6 +1875,21 @@ module flx_tb;
     end
   end
 
+  // one kind of random mix on every quadrant
+  task automatic queue_mix(input int count, input int hot_percent = 5, input int bank_percent = 5,
+                           input int step_high = 40);
+    for (int q = 0; q < 4; q++) begin
+      traffic(TRAFFIC_MIX, q, count, hot_percent, bank_percent, step_high);
+    end
+  endtask
+
+  task automatic mix_frame(input int count, input int hot_percent = 5, input int bank_percent = 5,
+                           input int step_high = 40);
+    queue_mix(count, hot_percent, bank_percent, step_high);
+    run_frame();
+    check_counters();
+  endtask
+
   // events sent while the gate is closed fill the fifo, and the rest are dropped
   task automatic fifo_burst(input int q, input int count, input int pixel, input int step);
     logic [15:0] stamp;
@@ -1935,9 +1952,7 @@ module flx_tb;
     ready_percent = 92;
     for (int frame = 0; frame < 4; frame++) begin
       set_dead_time(16'($urandom_range(0, 12)));
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 1400, 8, 12, 48);
-      end
+      queue_mix(1400, 8, 12, 48);
       start_frame();
       check_status(STATE_RUN);
       end_frame(1'b0);
@@ -2090,11 +2105,7 @@ module flx_tb;
     drain_stream();
 
     // every counted pixel gives D <= 0
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 600, 5, 5, 2000);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(600, 5, 5, 2000);
     drain_stream();
 
     // designed D at the edges of the rule, including flux saturation, and a dead time with
@@ -2122,9 +2133,7 @@ module flx_tb;
     set_dead_time(16'd2);
 
     // quadrant 2 is disabled for the next frame, with events right up to the strobe
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
+    queue_mix(500);
     start_frame();
     set_enable(4'b1011);
     end_frame();
@@ -2132,9 +2141,7 @@ module flx_tb;
     check_status(STATE_WAIT);
 
     // disabled: events discarded uncounted, counters held, its clear held too
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
+    queue_mix(500);
     start_frame();
     clear_quadrants(4'b0100, 1'b0);
     cfg_cycles(6);
@@ -2146,9 +2153,7 @@ module flx_tb;
     check_counters();
 
     // enabled again: no stale event, and the held clear lands before the first count
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
+    queue_mix(500);
     start_frame();
     set_enable(4'h0);
     end_frame();
@@ -2159,9 +2164,7 @@ module flx_tb;
     clear_quadrants(4'hF, 1'b0);
     cfg_cycles(6);
     check_counters();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     start_frame();
     set_enable(4'b0101);
     end_frame();
@@ -2171,9 +2174,7 @@ module flx_tb;
     // events and a fifo burst sent in the gap: dropped for an enabled quadrant, discarded for a disabled one
     fifo_burst(0, 23, 700, 37);
     fifo_burst(1, 23, 700, 37);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 400, 5, 5, 40);
-    end
+    queue_mix(400);
     start_frame();
     set_enable(4'hF);
     end_frame();
@@ -2181,16 +2182,10 @@ module flx_tb;
     drain_stream();
 
     // clear of quadrants 1 and 3 held over two frames lands now
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 400, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(400);
 
     // clear while running, in a pause of the events
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     start_frame();
     send_queued();
     core_cycles(20);
@@ -2200,19 +2195,15 @@ module flx_tb;
       check_register(REG_EVENTS + 12'(16 * q), 0);
       check_register(REG_STALLS + 12'(16 * q), 0);
     end
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     end_frame();
     check_counters();
 
     // late strobe, then the clear of the top's counters
-    pulse_frame_end();
-    late_model++;
+    late_frame_end();
     core_cycles(4);
     check_counters();
     clear_top_counters();
-    cfg_cycles(4);
     check_counters();
     drain_stream();
 
@@ -2257,18 +2248,12 @@ module flx_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
     set_dead_time(16'd4);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 400, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(400);
     wait_stalled_stream(200);
 
     // mid-traffic reset with the stream stalled, and enables that the next frame must ignore
     set_enable(4'b0111);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 800, 5, 5, 40);
-    end
+    queue_mix(800);
     start_frame();
     send_partly(1600);
     model_reset(RESET_CORE);
@@ -2302,8 +2287,7 @@ module flx_tb;
     wait_events_sent();
     event_go = 4'h0;
     core_cycles(4);
-    pulse_frame_end();
-    late_model++;
+    late_frame_end();
     core_cycles(4);
     check_counters();
 
@@ -2317,14 +2301,8 @@ module flx_tb;
     drain_stream();
 
     // the frame after the reset runs with every quadrant enabled
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
+    mix_frame(500);
+    queue_mix(500);
     set_enable(4'hF);
     run_frame();
     check_counters();
@@ -2339,11 +2317,7 @@ module flx_tb;
     // reset in WAIT
     core_reset(10.0);
     check_reset_values();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(300);
     drain_stream();
 
     // strobes on edges 5 and 33 fall in the gate hold, so they are ignored and counted as early,
@@ -2354,19 +2328,15 @@ module flx_tb;
     fork
       begin
         core_cycles(3);
-        pulse_frame_start();
-        early_model++;
+        early_frame_start();
         core_cycles(26);
-        pulse_frame_start();
-        early_model++;
+        early_frame_start();
         pulse_frame_start();
         frame_started();
       end
       begin
         core_cycles(6);
-        for (int q = 0; q < 4; q++) begin
-          traffic(TRAFFIC_MIX, q, 6, 0, 0, 40);
-        end
+        queue_mix(6, 0, 0);
         send_queued();
       end
       begin
@@ -2375,18 +2345,14 @@ module flx_tb;
       end
     join
     core_cycles(4);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     end_frame();
     check_counters();
     drain_stream();
 
     // reset in DRAIN and in CONVERT, with the previous frame still on the stream
     for (int i = 0; i < 2; i++) begin
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-      end
+      queue_mix(300);
       start_frame();
       send_queued();
       pulse_frame_end();
@@ -2396,11 +2362,7 @@ module flx_tb;
       out_cycles(2000);
       forget_old_frames();
       drain_stream();
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-      end
-      run_frame();
-      check_counters();
+      mix_frame(300);
       drain_stream();
     end
   endtask
@@ -2412,9 +2374,7 @@ module flx_tb;
     set_dead_time(16'd6);
 
     // mid-traffic, both quadrants of the north side enabled
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 1200, 5, 5, 40);
-    end
+    queue_mix(1200);
     start_frame();
     fork
       send_queued();
@@ -2430,9 +2390,7 @@ module flx_tb;
     event_reset(1);
     core_cycles(40);
     check_counters();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
+    queue_mix(500);
     start_frame();
     set_enable(4'b1101);
     end_frame();
@@ -2440,9 +2398,7 @@ module flx_tb;
     drain_stream();
 
     // quadrant 1 disabled, with a held clear that the reset releases
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 1200, 5, 5, 40);
-    end
+    queue_mix(1200);
     start_frame();
     clear_quadrants(4'b0010, 1'b0);
     fork
@@ -2461,18 +2417,12 @@ module flx_tb;
     event_reset(0);
     core_cycles(40);
     check_counters();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
+    queue_mix(500);
     start_frame();
     set_enable(4'hF);
     end_frame();
     check_counters();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 500, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(500);
     drain_stream();
   endtask
 
@@ -2574,16 +2524,10 @@ module flx_tb;
     ready_percent = 60;
 
     // cfg reset mid-traffic while a frame streams: settings return to reset values, nothing else moves
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 400, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(400);
     set_enable(4'b0101);
     set_dead_time(16'd777);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 1000, 5, 5, 40);
-    end
+    queue_mix(1000);
     start_frame();
     fork
       send_queued();
@@ -2603,39 +2547,25 @@ module flx_tb;
     check_register(REG_ENABLE, 32'hF);
     cfg_reset_first_access(1'b1);
     check_register(REG_DEAD_TIME, 32'h321);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(300);
     drain_stream();
 
     // stream reset while stalled: the frame on the port is dropped, the waiting frame is kept
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     run_frame();
     wait_stalled_stream(300);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     run_frame();
     out_cycles(50);
     check_buffers();
     out_reset(10.0, 1);
     ready_mode = READY_RANDOM;
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(300);
     drain_stream();
 
     // stream reset while idle, and while streaming without back-pressure
     out_reset(10.0);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     run_frame();
     ready_mode = READY_ALWAYS;
     while (rx_index < 500) begin
@@ -2646,21 +2576,13 @@ module flx_tb;
     out_cycles(100);
     forget_old_frames();
     drain_stream();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(300);
     drain_stream();
   endtask
 
   // minimum reset lengths
   task automatic small_frame(input int events = 60);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, events, 10, 10, 40);
-    end
-    run_frame();
-    check_counters();
+    mix_frame(events, 10, 10);
   endtask
 
   // a cfg reset at each cycle of a write, with the master reset alongside
@@ -2700,9 +2622,7 @@ module flx_tb;
     drain_stream();
 
     // each reset alone at its minimum length in mid-traffic
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 600, 5, 5, 40);
-    end
+    queue_mix(600);
     start_frame();
     fork
       send_queued();
@@ -2724,17 +2644,14 @@ module flx_tb;
     out_cycles(50);
     forget_old_frames();
     drain_stream();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 600, 5, 5, 40);
-    end
+    queue_mix(600);
     start_frame();
     send_partly(1200);
     core_reset(10.0);
     wait_events_sent();
     event_go = 4'h0;
     core_cycles(10);
-    pulse_frame_end();
-    late_model++;
+    late_frame_end();
     core_cycles(10);
     check_counters();
     small_frame();
@@ -2742,9 +2659,7 @@ module flx_tb;
 
     // all together, staggered, from a running frame, a conversion and a stream
     for (int k = 0; k < 3; k++) begin
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-      end
+      queue_mix(300);
       start_frame();
       if (k == 0) begin
         send_partly(600);
@@ -2758,10 +2673,9 @@ module flx_tb;
         @(posedge cfg_clk);
       end
       hold_resets(RESET_ALL, 10.0, 4);
-      event_queue[0] = {};
-      event_queue[1] = {};
-      event_queue[2] = {};
-      event_queue[3] = {};
+      for (int q = 0; q < 4; q++) begin
+        event_queue[q] = {};
+      end
       event_go = 4'h0;
       core_cycles(48);
       forget_old_frames();
@@ -2773,9 +2687,7 @@ module flx_tb;
 
     // a core reset at each cycle of the hand-over from frame_end to the conversion
     for (int k = 0; k < 4; k++) begin
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 40, 5, 5, 40);
-      end
+      queue_mix(40);
       start_frame();
       send_queued();
       pulse_frame_end();
@@ -2816,9 +2728,7 @@ module flx_tb;
       event_go = 4'hF;
       evt_cycles(2 * (k % 2), k);
       event_reset(k % 2, 10.0);
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 40, 5, 5, 40);
-      end
+      queue_mix(40);
       end_frame();
       check_counters();
     end
@@ -2833,11 +2743,7 @@ module flx_tb;
     set_dead_time(16'd2);
     for (int f = 0; f < 4; f++) begin
       overrun_expected = (f >= 2);
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-      end
-      run_frame();
-      check_counters();
+      mix_frame(300);
       if (f > 0) begin
         check_buffers();
       end
@@ -2853,11 +2759,7 @@ module flx_tb;
     // the turn stayed at buffer 0
     ready_mode = READY_LOW;
     for (int f = 0; f < 2; f++) begin
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-      end
-      run_frame();
-      check_counters();
+      mix_frame(300);
       check_buffers();
       ready_mode = READY_RANDOM;
       drain_stream();
@@ -2868,9 +2770,7 @@ module flx_tb;
     // an overrun after a stream that has not been fully read
     for (int f = 0; f < 3; f++) begin
       overrun_expected = -1;
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 200, 5, 5, 40);
-      end
+      queue_mix(200);
       run_frame(1'b0);
     end
     wait_state(STATE_WAIT);
@@ -2888,9 +2788,7 @@ module flx_tb;
 
     // early frame_start in DRAIN is held, a second one is counted
     small_frame(300);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     start_frame();
     send_queued();
     pulse_frame_end();
@@ -2899,34 +2797,25 @@ module flx_tb;
     core_cycles(5);
     pulse_frame_start();
     core_cycles(20);
-    pulse_frame_start();
-    early_model++;
+    early_frame_start();
     wait_state(STATE_RUN);
-    frame_enables = enables_in_force;
-    for (int q = 0; q < 4; q++) begin
-      accept_mode[q] = ACCEPT_ALL;
-      clear_history(q);
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    frame_started();
+    queue_mix(300);
     while (core_cycle + 1 < last_end_edge + FRAME_GAP + 4) begin
       @(posedge core_clk);
     end
 
     // frame_start in RUN
     core_cycles(10);
-    pulse_frame_start();
-    early_model++;
+    early_frame_start();
     end_frame();
     check_counters();
 
     // frame_end in WAIT, repeated in DRAIN, and in CONVERT
-    pulse_frame_end();
-    late_model++;
+    late_frame_end();
     core_cycles(3);
     check_counters();
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 200, 5, 5, 40);
-    end
+    queue_mix(200);
     start_frame();
     send_queued();
     saved_edge = last_end_edge;
@@ -2937,43 +2826,23 @@ module flx_tb;
           @(posedge core_clk);
         end
         core_cycles(3);
-        pulse_frame_end();
-        late_model++;
+        late_frame_end();
         core_cycles(300);
-        pulse_frame_end();
-        late_model++;
+        late_frame_end();
       end
     join
     check_counters();
 
     // both strobes in one cycle, in WAIT and in RUN
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 200, 5, 5, 40);
-    end
+    queue_mix(200);
     wait_frame_gap();
-    @(posedge core_clk);
-    frame_start <= #HOLD 1'b1;
-    frame_end <= #HOLD 1'b1;
-    @(posedge core_clk);
-    frame_start <= #HOLD 1'b0;
-    frame_end <= #HOLD 1'b0;
+    pulse_both_strobes();
     late_model++;
-    flush_model = 1'b0;
-    for (int q = 0; q < 4; q++) begin
-      accept_mode[q] = enables_in_force[q] ? ACCEPT_ALL : ACCEPT_NONE;
-      clear_history(q);
-    end
-    frame_enables = enables_in_force;
+    frame_started();
     core_cycles(6);
     send_queued();
     core_cycles(2);
-    @(posedge core_clk);
-    frame_start <= #HOLD 1'b1;
-    frame_end <= #HOLD 1'b1;
-    last_end_edge = core_cycle + 2;
-    @(posedge core_clk);
-    frame_start <= #HOLD 1'b0;
-    frame_end <= #HOLD 1'b0;
+    pulse_both_strobes();
     early_model++;
     frame_dead = dead_reg;
     close_frame();
@@ -2999,7 +2868,6 @@ module flx_tb;
     end_frame();
     check_register(REG_STROBE_ERRORS, 32'hFFFF_FFFF);
     clear_top_counters();
-    cfg_cycles(4);
     check_counters();
     small_frame();
     drain_stream();
@@ -3171,7 +3039,7 @@ module flx_tb;
       axil_write(read_only[i], $urandom, 4'($urandom), SLVERR);
     end
     check_register(REG_CLEAR, 32'd0);
-    check_reset_values_after_frame();
+    check_settings();
     check_counters();
 
     // unlisted bits, address bits 1:0 and byte strobes
@@ -3227,9 +3095,7 @@ module flx_tb;
     set_enable(4'hF);
     enable_reg = 4'h9;
     axil_write(REG_ENABLE, 32'h9);
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     start_frame();
     end_frame();
     check_counters();
@@ -3240,9 +3106,7 @@ module flx_tb;
     timed_write(REG_DEAD_TIME, 32'd40, 0, rise);
     dead_reg = 16'd40;
     for (int late = 0; late < 2; late++) begin
-      for (int q = 0; q < 4; q++) begin
-        traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-      end
+      queue_mix(300);
       start_frame();
       send_queued();
       timed_write(REG_DEAD_TIME, 32'(3 + late), rise - late, answered);
@@ -3256,9 +3120,7 @@ module flx_tb;
     end
 
     // strobes of CLEAR: byte 0 only counts
-    for (int q = 0; q < 4; q++) begin
-      traffic(TRAFFIC_MIX, q, 300, 5, 5, 40);
-    end
+    queue_mix(300);
     start_frame();
     send_queued();
     core_cycles(20);
@@ -3302,13 +3164,6 @@ module flx_tb;
     check_register(REG_DEAD_TIME, 32'd19);
   endtask
 
-  task automatic check_reset_values_after_frame();
-    check_register(REG_ID, ID_VALUE);
-    check_register(REG_PARAMS, LANES);
-    check_register(REG_ENABLE, enable_reg);
-    check_register(REG_DEAD_TIME, dead_reg);
-  endtask
-
   // random mix
   task automatic test_random();
     int kind;
@@ -3346,8 +3201,7 @@ module flx_tb;
       end
       if ($urandom_range(0, 4) == 0) begin
         core_cycles(10);
-        pulse_frame_start();
-        early_model++;
+        early_frame_start();
       end
       end_frame($urandom_range(0, 2) != 0);
       if ($urandom_range(0, 3) == 0) begin
@@ -3361,8 +3215,7 @@ module flx_tb;
       if ($urandom_range(0, 5) == 0) begin
         wait_state(STATE_WAIT);
         core_cycles(3);
-        pulse_frame_end();
-        late_model++;
+        late_frame_end();
       end
       if (ready_mode == READY_LOW && $urandom_range(0, 1) == 0) begin
         ready_mode = READY_RANDOM;
