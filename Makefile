@@ -15,7 +15,7 @@ export PLATFORM_DIR KIT_DIR THREADS CLOCK_PERIOD
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn gpl place views check picture place-all ci-quadrant ci clean-level FORCE
+.PHONY: all kit synth floorplan pdn gpl place cts grt route final gds views layout-all power-sources scan-sim flat-timing check picture place-all ci-quadrant ci clean-level FORCE
 FORCE:
 
 all: place-all
@@ -88,6 +88,37 @@ build/$(1)/place.sha256: build/$(1)/gpl.sha256 FORCE
 build/$(1)/5_place.odb: build/$(1)/place.sha256 | build/$(1)/4_gpl.odb
 	$$($(1)_ENV) $(OR_RUN) flow/place.tcl > build/$(1)/logs/5_place.log 2>&1 || { tail -20 build/$(1)/logs/5_place.log; exit 1; }
 
+build/$(1)/cts.sha256: build/$(1)/place.sha256 FORCE | $$(LIB_VIEWS_$(1))
+	$$(call content_stamp,$$@,build/$(1)/place.sha256 $$(LIB_VIEWS_$(1)) flow/corners.tcl flow/layout_$(1).tcl \
+	  flow/cts.tcl flow/cts_$(1).tcl,$$(THREADS))
+build/$(1)/6_cts.odb: build/$(1)/cts.sha256 | build/$(1)/5_place.odb
+	$$($(1)_ENV) $(OR_RUN) flow/cts.tcl > build/$(1)/logs/6_cts.log 2>&1 || { tail -20 build/$(1)/logs/6_cts.log; exit 1; }
+
+build/$(1)/grt.sha256: build/$(1)/cts.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/cts.sha256 flow/grt.tcl,$$(THREADS))
+build/$(1)/7_grt.odb: build/$(1)/grt.sha256 | build/$(1)/6_cts.odb
+	$$($(1)_ENV) $(OR_RUN) flow/grt.tcl > build/$(1)/logs/7_grt.log 2>&1 || { tail -20 build/$(1)/logs/7_grt.log; exit 1; }
+
+build/$(1)/route.sha256: build/$(1)/grt.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/grt.sha256 flow/route.tcl,$$(THREADS))
+build/$(1)/8_route.odb: build/$(1)/route.sha256 | build/$(1)/7_grt.odb
+	$$($(1)_ENV) $(OR_RUN) flow/route.tcl > build/$(1)/logs/8_route.log 2>&1 || { tail -20 build/$(1)/logs/8_route.log; exit 1; }
+
+build/$(1)/final.sha256: build/$(1)/route.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/route.sha256 flow/final.tcl,$$(THREADS))
+build/$(1)/final.odb: build/$(1)/final.sha256 | build/$(1)/8_route.odb
+	$$($(1)_ENV) $(OR_RUN) flow/final.tcl > build/$(1)/logs/9_final.log 2>&1 || { tail -20 build/$(1)/logs/9_final.log; exit 1; }
+
+build/$(1)/gds.sha256: build/$(1)/final.sha256 FORCE | $$(GDS_MACROS_$(1))
+	$$(call content_stamp,$$@,build/$(1)/final.sha256 flow/gds.py $$(GDS_MACROS_$(1)),)
+build/$(1)/final.gds: build/$(1)/gds.sha256 | build/$(1)/final.odb
+	$(PYTHON_EXE) flow/gds.py build/$(1)/final.def $$@.tmp $(1) $$(GDS_MACROS_$(1)) > build/$(1)/logs/10_gds.log 2>&1 || \
+	  { tail -20 build/$(1)/logs/10_gds.log; exit 1; }
+	mv $$@.tmp $$@
+
+build/$(1)/routed.png: build/$(1)/final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py build/$(1)/final.def $$@ $$(PICTURE_LEFS_$(1))
+
 build/$(1)/placed.png: build/$(1)/5_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$(1)/5_place.def $$@ $$(PICTURE_LEFS_$(1))
 
@@ -98,24 +129,35 @@ build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb tests/check_floor
 	cat $$@
 endef
 
-# the top reads the partition as a hardened block
+# the top reads the partition as a hardened block: its floorplan follows the LEF's content, and its
+# clock tree and later stages the timing views'
 BLACKBOXES_flx_top := flx_quadrant
-VIEWS_flx_top := build/flx_quadrant/views/flx_quadrant.lef build/flx_quadrant/views/flx_quadrant_ss.lib
-VIEW_STAMPS_flx_top := build/flx_quadrant/views.sha256
+VIEWS_flx_top := build/flx_quadrant/views/flx_quadrant.lef
+VIEW_STAMPS_flx_top := build/flx_quadrant/views/flx_quadrant.lef
+LIB_VIEWS_flx_top := $(foreach corner,ss tt ff,build/flx_quadrant/views/flx_quadrant_$(corner).lib)
+GDS_MACROS_flx_top := build/flx_quadrant/views/flx_quadrant.lef build/flx_quadrant/final.gds
 PICTURE_LEFS_flx_top := build/flx_quadrant/views/flx_quadrant.lef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition abstract: LEF and one timing view a session, each from an SDC without driving cells
-build/flx_quadrant/views.sha256: build/flx_quadrant/place.sha256 FORCE
-	$(call content_stamp,$@,build/flx_quadrant/place.sha256 flow/abstract.tcl,)
-build/flx_quadrant/views/flx_quadrant_ss.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/5_place.odb
+# partition abstract: LEF and one timing view a session, each from an SDC without driving cells; from
+# the routed partition, or from its placement (VIEW_SOURCE=place) for the early checks of CI
+VIEW_SOURCE ?= final
+VIEW_DB_final := final.odb
+VIEW_DB_place := 5_place.odb
+VIEW_STAMP_final := build/flx_quadrant/final.sha256
+VIEW_STAMP_place := build/flx_quadrant/place.sha256
+VIEW_ENV := $(flx_quadrant_ENV) VIEW_DB=$(VIEW_DB_$(VIEW_SOURCE))
+
+build/flx_quadrant/views.sha256: $(VIEW_STAMP_$(VIEW_SOURCE)) FORCE
+	$(call content_stamp,$@,$(VIEW_STAMP_$(VIEW_SOURCE)) flow/abstract.tcl flow/corners.tcl,$(VIEW_SOURCE))
+build/flx_quadrant/views/flx_quadrant_ss.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/$(VIEW_DB_$(VIEW_SOURCE))
 	mkdir -p build/flx_quadrant/views
-	$(flx_quadrant_ENV) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/6_abstract_ss.log 2>&1 || { tail -20 build/flx_quadrant/logs/6_abstract_ss.log; exit 1; }
+	$(VIEW_ENV) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/11_abstract_ss.log 2>&1 || { tail -20 build/flx_quadrant/logs/11_abstract_ss.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant_tt.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_ss.lib
-	$(flx_quadrant_ENV) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/6_abstract_tt.log 2>&1 || { tail -20 build/flx_quadrant/logs/6_abstract_tt.log; exit 1; }
+	$(VIEW_ENV) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/11_abstract_tt.log 2>&1 || { tail -20 build/flx_quadrant/logs/11_abstract_tt.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant_ff.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_tt.lib
-	$(flx_quadrant_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/6_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/6_abstract_ff.log; exit 1; }
+	$(VIEW_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/11_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/11_abstract_ff.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant.lef: build/flx_quadrant/views/flx_quadrant_ss.lib
 
 # stage targets for LEVEL
@@ -124,6 +166,11 @@ floorplan: build/$(LEVEL)/2_floorplan.odb
 pdn: build/$(LEVEL)/3_pdn.odb
 gpl: build/$(LEVEL)/4_gpl.odb
 place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/placed.png build/$(LEVEL)/reports/check_floorplan.txt
+cts: build/$(LEVEL)/6_cts.odb
+grt: build/$(LEVEL)/7_grt.odb
+route: build/$(LEVEL)/8_route.odb
+final: build/$(LEVEL)/final.odb
+gds: build/$(LEVEL)/final.gds build/$(LEVEL)/routed.png
 views: build/flx_quadrant/views/flx_quadrant_ss.lib build/flx_quadrant/views/flx_quadrant_tt.lib \
   build/flx_quadrant/views/flx_quadrant_ff.lib
 check: build/$(LEVEL)/reports/check_floorplan.txt
@@ -131,8 +178,14 @@ picture: build/$(LEVEL)/placed.png
 
 place-all:
 	$(MAKE) place LEVEL=flx_quadrant
-	$(MAKE) views
+	$(MAKE) views VIEW_SOURCE=place
 	$(MAKE) place LEVEL=flx_top
+
+# both levels to GDS: the partition, its views, then the top
+layout-all:
+	$(MAKE) gds LEVEL=flx_quadrant
+	$(MAKE) views
+	$(MAKE) gds LEVEL=flx_top
 
 # partition through global placement, with the gate checks of CI
 ci-quadrant: build/flx_quadrant/4_gpl.odb
@@ -150,3 +203,22 @@ ci:
 
 clean-level:
 	rm -rf build/$(LEVEL)
+
+# sign-off's power sources at the top: the M9 feed points of the bumps that the grid stage places
+power-sources: build/flx_top/3_pdn.odb
+	{ echo "# generated by 'make power-sources' from the bump sites that flow/pdn_flx_top.tcl writes"; \
+	  echo "[power]"; grep -v '^#' build/flx_top/power_sources.toml; } > signoff/flx_top.power.toml
+
+# scan shift simulation through every chain, on the final layout unless SCAN_STAGE names another stage
+SCAN_STAGE ?= final
+SCAN_DATABASES_flx_quadrant := build/flx_quadrant/$(SCAN_STAGE).odb
+SCAN_DATABASES_flx_top := build/flx_top/$(SCAN_STAGE).odb build/flx_quadrant/$(SCAN_STAGE).odb
+
+scan-sim: $(SCAN_DATABASES_$(LEVEL))
+	$(PYTHON) tests/scan/scan_flush.py $(LEVEL) $(SCAN_DATABASES_$(LEVEL))
+
+# flat timing of both levels from their full sign-off runs, four sta sessions of one thread each
+FLAT_TOP ?= build/signoff/flx_top
+FLAT_PARTITION ?= build/signoff/flx_quadrant
+flat-timing:
+	$(PYTHON) tests/flat/run_flat.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) --out build/flat/signoff

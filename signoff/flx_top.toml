@@ -1,4 +1,4 @@
-include = "signoff/flx_top.limits.toml"
+include = ["signoff/flx_top.limits.toml", "signoff/flx_top.power.toml"]
 design = "designs/flx_top.json"
 patience = 4
 

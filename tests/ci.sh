@@ -17,7 +17,7 @@ missed=()
 flow_started=0
 start_flow() {
   if [ $flow_started -eq 0 ]; then
-    ( make ci-quadrant THREADS=4 && make views THREADS=4 && make synth LEVEL=flx_top THREADS=4 ) > build/ci/flow.log 2>&1 &
+    ( make ci-quadrant THREADS=4 && make views VIEW_SOURCE=place THREADS=4 && make synth LEVEL=flx_top THREADS=4 ) > build/ci/flow.log 2>&1 &
     flow_pid=$!
     flow_started=1
   fi
@@ -75,10 +75,10 @@ for step in "${steps[@]}"; do
       bash tests/xcheck.sh
       status=$? ;;
     function_top)
-      signoff_step function_top signoff/flx_top.toml --only lock,design,bench,mutants -j 8
+      signoff_step function_top signoff/flx_top.toml --only lock,design,bench,coverage,mutants -j 8
       status=$? ;;
     function_quadrant)
-      signoff_step function_quadrant signoff/flx_quadrant.toml --only lock,design,bench,mutants -j 8
+      signoff_step function_quadrant signoff/flx_quadrant.toml --only lock,design,bench,coverage,mutants -j 8
       status=$? ;;
     flow)
       [ $flow_started -eq 1 ] && wait_flow

@@ -1,0 +1,192 @@
+set block [ord::get_db_block]
+set core_net [[$block findBTerm core_clk] getNet]
+
+# the frame buffers join the gated tree once it is built
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set iterm [$inst findITerm clk]
+  lappend ram_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+# a placed clock buffer driven from a net; returns its output net
+proc clock_buffer {name input x y} {
+  global block clock_trunk_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
+    [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc move_to {name x y} {
+  global block
+  set inst [$block findInst $name]
+  $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
+    [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_xy {inst_name pin} {
+  global block
+  lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+# the scan flops have only QN, so an inverter stands between each enable flop and its gate; it
+# moves with them
+proc follow_enable {gate x y} {
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+    move_to [[$driver getInst] getName] $x $y
+  }
+}
+
+# the logic strip between the frame-buffer columns, and the die centre on the channel
+set strip_west 0
+set strip_east 1e9
+foreach name {fb0_even.u_ram fb1_even.u_ram} {
+  set strip_west [expr {max($strip_west, [microns [[[$block findInst $name] getBBox] xMax]])}]
+}
+foreach name {fb0_odd.u_ram fb1_odd.u_ram} {
+  set strip_east [expr {min($strip_east, [microns [[[$block findInst $name] getBBox] xMin]])}]
+}
+set centre_x [expr {($strip_west + $strip_east) / 2}]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set centre_y [microns $port_y]
+
+# trunk from the west pin along the channel to the centre
+set top_loads {}
+foreach iterm [$core_net getITerms] {
+  lappend top_loads $iterm
+}
+set input $core_net
+set steps [expr {int(ceil(($centre_x - $clock_trunk_spacing) / $clock_trunk_spacing))}]
+for {set step 1} {$step <= $steps} {incr step} {
+  set x [expr {min($step * $clock_trunk_spacing, $centre_x - 2.0)}]
+  set input [clock_buffer clock_trunk_$step $input $x $centre_y]
+}
+set centre [clock_buffer clock_trunk_centre $input $centre_x $centre_y]
+
+# the H: north and south in the strip, with each partition's gate at the strip's edge toward its pin
+set gate_offset 1.5
+foreach {side quadrants} {north {0 1} south {2 3}} {
+  set pin_y [lindex [pin_xy u_quadrant[lindex $quadrants 0] core_clk] 1]
+  set arm [clock_buffer clock_trunk_$side $centre $centre_x $pin_y]
+  foreach quadrant $quadrants {
+    set gate [$block findInst u_gate_q$quadrant.u_icg]
+    set gate_width [microns [[$gate getMaster] getWidth]]
+    set pin_x [lindex [pin_xy u_quadrant$quadrant core_clk] 0]
+    if {$pin_x < $centre_x} {
+      set x [expr {$strip_west + $gate_offset}]
+      set flop_x [expr {$x + $gate_width + 0.5}]
+    } else {
+      set x [expr {$strip_east - $gate_offset - $gate_width}]
+      set flop_x [expr {$x - 3.0}]
+    }
+    move_to u_gate_q$quadrant.u_icg $x $pin_y
+    move_to gate_en_q${quadrant}_reg $flop_x $pin_y
+    follow_enable $gate $flop_x $pin_y
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $arm
+  }
+}
+
+# the top's own registers and the frame-buffer gate behind the centre, through a delay chain that
+# lands them in the partitions' window
+set top_root [clock_buffer clock_top_root $centre [expr {$centre_x + 2.0}] $centre_y]
+foreach iterm $top_loads {
+  if {[[$iterm getInst] getName] in {u_gate_q0.u_icg u_gate_q1.u_icg u_gate_q2.u_icg u_gate_q3.u_icg}} continue
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [$core_net getName]} continue
+  $iterm disconnect
+  $iterm connect $top_root
+}
+move_to u_gate_fb.u_icg [expr {$centre_x - 4.0}] [expr {$centre_y + 1.0}]
+move_to gate_en_fb_reg [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
+follow_enable [$block findInst u_gate_fb.u_icg] [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
+
+set buffer_net [[[$block findInst u_gate_fb.u_icg] findITerm GCLK] getNet]
+clock_tree_synthesis \
+  -clk_nets [list [$top_root getName] [$buffer_net getName] cfg_clk out_clk evt_clk_n evt_clk_s] \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+hang_macro_clock_pins $ram_clock_pins
+
+# delay chains ahead of the top's own roots, so that its core flops land in the partitions' window
+# (pin arrival plus the partition's own insertion) and its cfg flops in theirs; the tree builder
+# balances each root alone
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[lsearch [get_property [get_property $pin clocks] full_name] $clock] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# one more buffer between a root buffer's input and the net that drives it
+set chain_index 0
+proc lengthen {root_name} {
+  global block chain_index clock_delay_buffer
+  set root [$block findInst $root_name]
+  set input [$root findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_delay_$chain_index]
+  set output [odb::dbNet_create $block clock_delay_$chain_index]
+  $output setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input connect $output
+  lassign [$root getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr chain_index
+}
+
+set partition_pins {}
+foreach quadrant {0 1 2 3} {
+  lappend partition_pins [get_pins u_quadrant$quadrant/core_clk]
+}
+set handle [open build/flx_quadrant/reports/final_insertion.rpt]
+set partition_insertion [dict get [read $handle] core_clk]
+close $handle
+set partition_mean [expr {[mean_arrival $partition_pins] + $partition_insertion}]
+set cfg_target [expr {min($partition_mean, $cfg_clock_ceiling)}]
+set core_pins [clock_pins core_clk]
+set cfg_pins [clock_pins cfg_clk]
+set cfg_root [[[[$block findBTerm cfg_clk] getNet] getFirstOutput] getInst]
+foreach {name pins target root} [list core $core_pins $partition_mean clock_top_root \
+    cfg $cfg_pins $cfg_target [$cfg_root getName]] {
+  set before [mean_arrival $pins]
+  set added 0
+  while {[mean_arrival $pins] < $target - $clock_delay_step / 2} {
+    lengthen $root
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%s flops: mean arrival %.1f ps, %d delay buffers, now %.1f ps against %.1f ps" \
+    $name $before $added [mean_arrival $pins] $target]
+}

@@ -1,0 +1,32 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+open_corner_stage 8_route.odb 1
+
+# fill without decap, whose first-metal shapes could break spacing to the routed wires; each
+# flavour's own filler, since the implant layers differ
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# the views and the netlist come from the routed database as it stands
+write_db $build_dir/final.odb.tmp
+file rename -force $build_dir/final.odb.tmp $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_utilization final
+report_stage_timing final
+report_clock_skew -digits 1 > $report_dir/final_skew.rpt
+foreach clock [get_property [all_clocks] full_name] {
+  lappend insertion $clock [format %.1f [mean_clock_arrival $clock ss]]
+}
+set handle [open $report_dir/final_insertion.rpt w]
+puts $handle $insertion
+close $handle
+report_worst_paths final
+report_vt_mix final
+report_cell_usage -verbose -file $report_dir/final_cells.rpt
