@@ -15,7 +15,7 @@ export PLATFORM_DIR KIT_DIR THREADS CLOCK_PERIOD
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn gpl place cts grt route final gds views layout-all power-sources scan-sim flat-timing check picture place-all ci-quadrant ci clean-level FORCE
+.PHONY: all kit synth floorplan pdn gpl place cts grt route eco final gds views layout-all power-sources scan-sim flat-timing clock-report layout-targets ir-combined targets signoff check picture place-all ci-quadrant ci clean-level FORCE
 FORCE:
 
 all: place-all
@@ -104,17 +104,22 @@ build/$(1)/route.sha256: build/$(1)/grt.sha256 FORCE
 build/$(1)/8_route.odb: build/$(1)/route.sha256 | build/$(1)/7_grt.odb
 	$$($(1)_ENV) $(OR_RUN) flow/route.tcl > build/$(1)/logs/8_route.log 2>&1 || { tail -20 build/$(1)/logs/8_route.log; exit 1; }
 
-build/$(1)/final.sha256: build/$(1)/route.sha256 FORCE
-	$$(call content_stamp,$$@,build/$(1)/route.sha256 flow/final.tcl,$$(THREADS))
-build/$(1)/final.odb: build/$(1)/final.sha256 | build/$(1)/8_route.odb
-	$$($(1)_ENV) $(OR_RUN) flow/final.tcl > build/$(1)/logs/9_final.log 2>&1 || { tail -20 build/$(1)/logs/9_final.log; exit 1; }
+build/$(1)/eco.sha256: build/$(1)/route.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/route.sha256 flow/eco.tcl,$$(THREADS))
+build/$(1)/9_eco.odb: build/$(1)/eco.sha256 | build/$(1)/8_route.odb
+	$$($(1)_ENV) $(OR_RUN) flow/eco.tcl > build/$(1)/logs/9_eco.log 2>&1 || { tail -20 build/$(1)/logs/9_eco.log; exit 1; }
+
+build/$(1)/final.sha256: build/$(1)/eco.sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/eco.sha256 flow/final.tcl,$$(THREADS))
+build/$(1)/final.odb: build/$(1)/final.sha256 | build/$(1)/9_eco.odb
+	$$($(1)_ENV) $(OR_RUN) flow/final.tcl > build/$(1)/logs/10_final.log 2>&1 || { tail -20 build/$(1)/logs/10_final.log; exit 1; }
 
 build/$(1)/gds.sha256: build/$(1)/final.sha256 FORCE | $$(GDS_MACROS_$(1))
 	$$(call content_stamp,$$@,build/$(1)/final.sha256 flow/gds.py $$(GDS_MACROS_$(1)),)
 build/$(1)/final.gds: build/$(1)/gds.sha256 | build/$(1)/final.odb
-	$(PYTHON_EXE) flow/gds.py build/$(1)/final.def $$@.tmp $(1) $$(GDS_MACROS_$(1)) > build/$(1)/logs/10_gds.log 2>&1 || \
-	  { tail -20 build/$(1)/logs/10_gds.log; exit 1; }
-	mv $$@.tmp $$@
+	$(PYTHON_EXE) flow/gds.py build/$(1)/final.def build/$(1)/final.tmp.gds $(1) $$(GDS_MACROS_$(1)) \
+	  > build/$(1)/logs/11_gds.log 2>&1 || { tail -20 build/$(1)/logs/11_gds.log; exit 1; }
+	mv build/$(1)/final.tmp.gds $$@
 
 build/$(1)/routed.png: build/$(1)/final.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$(1)/final.def $$@ $$(PICTURE_LEFS_$(1))
@@ -153,11 +158,11 @@ build/flx_quadrant/views.sha256: $(VIEW_STAMP_$(VIEW_SOURCE)) FORCE
 	$(call content_stamp,$@,$(VIEW_STAMP_$(VIEW_SOURCE)) flow/abstract.tcl flow/corners.tcl,$(VIEW_SOURCE))
 build/flx_quadrant/views/flx_quadrant_ss.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/$(VIEW_DB_$(VIEW_SOURCE))
 	mkdir -p build/flx_quadrant/views
-	$(VIEW_ENV) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/11_abstract_ss.log 2>&1 || { tail -20 build/flx_quadrant/logs/11_abstract_ss.log; exit 1; }
+	$(VIEW_ENV) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_ss.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_ss.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant_tt.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_ss.lib
-	$(VIEW_ENV) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/11_abstract_tt.log 2>&1 || { tail -20 build/flx_quadrant/logs/11_abstract_tt.log; exit 1; }
+	$(VIEW_ENV) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_tt.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_tt.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant_ff.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_tt.lib
-	$(VIEW_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/11_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/11_abstract_ff.log; exit 1; }
+	$(VIEW_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_ff.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant.lef: build/flx_quadrant/views/flx_quadrant_ss.lib
 
 # stage targets for LEVEL
@@ -169,6 +174,7 @@ place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/placed.png build/$(LEVEL)/repor
 cts: build/$(LEVEL)/6_cts.odb
 grt: build/$(LEVEL)/7_grt.odb
 route: build/$(LEVEL)/8_route.odb
+eco: build/$(LEVEL)/9_eco.odb
 final: build/$(LEVEL)/final.odb
 gds: build/$(LEVEL)/final.gds build/$(LEVEL)/routed.png
 views: build/flx_quadrant/views/flx_quadrant_ss.lib build/flx_quadrant/views/flx_quadrant_tt.lib \
@@ -222,3 +228,52 @@ FLAT_TOP ?= build/signoff/flx_top
 FLAT_PARTITION ?= build/signoff/flx_quadrant
 flat-timing:
 	$(PYTHON) tests/flat/run_flat.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) --out build/flat/signoff
+
+# targets that sign-off does not measure, on the final layout of each level; every script exits
+# non-zero on a miss or on anything it cannot measure, and leaves its report behind
+TARGETS_STAGE ?= final
+TARGETS_DIR ?= build/$(LEVEL)/reports
+PARTITION_CLOCK_REPORT ?= build/flx_quadrant/reports/clock_report.rpt
+IR_COMBINED_REPORT ?= build/flx_top/reports/ir_combined.rpt
+
+clock-report:
+	mkdir -p $(TARGETS_DIR)
+	$($(LEVEL)_ENV) DATABASE=build/$(LEVEL)/$(TARGETS_STAGE).odb REPORT=$(TARGETS_DIR)/clock_report.rpt \
+	  PARTITION_REPORT=$(PARTITION_CLOCK_REPORT) $(OR_RUN) tests/targets/clock_report.tcl \
+	  > $(TARGETS_DIR)/clock_report.log 2>&1 || { grep -E "^(FAIL|Error)" $(TARGETS_DIR)/clock_report.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(TARGETS_DIR)/clock_report.rpt
+
+layout-targets:
+	mkdir -p $(TARGETS_DIR)
+	$(OR_RUN) -python tests/targets/layout_targets.py $(LEVEL) build/$(LEVEL)/$(TARGETS_STAGE).odb \
+	  $(TARGETS_DIR)/layout_targets.rpt > $(TARGETS_DIR)/layout_targets.log 2>&1 || \
+	  { grep -E "^(FAIL|Error)" $(TARGETS_DIR)/layout_targets.log; exit 1; }
+	grep -E "^(PASS|FAIL|NOTE)" $(TARGETS_DIR)/layout_targets.rpt
+
+# from the ir folders of both levels' full sign-off runs
+ir-combined:
+	$(PYTHON) tests/targets/ir_combined.py build/signoff/flx_quadrant/ir build/signoff/flx_top/ir \
+	  $(IR_COMBINED_REPORT)
+
+# the partition's clock report first, since the top's flat figures are built on it
+targets:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -k clock-report layout-targets LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory ir-combined || status=1; \
+	exit $$status
+
+# every level to GDS, the full sign-off run of each, and the project's own checks of the layout
+signoff:
+	$(MAKE) layout-all
+	status=0; \
+	signoff run signoff/flx_quadrant.toml -j $(THREADS) > build/signoff_flx_quadrant.log 2>&1 || status=1; \
+	signoff run signoff/flx_top.toml -j $(THREADS) > build/signoff_flx_top.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_flx_quadrant.log build/signoff_flx_top.log; \
+	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_quadrant || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	bash tests/xcheck.sh || status=1; \
+	exit $$status

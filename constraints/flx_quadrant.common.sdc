@@ -18,9 +18,12 @@ set core_outside [at_mean_arrival core_clk]
 set evt_outside [at_mean_arrival evt_clk]
 
 # events from the top's event ports
+# The top's event ports hold their data for no time after the clock edge at the port, and its event
+# tree reaches this pin about 200 ps after that edge (SS), so the partition holds the events 250 ps
+# past its own mean arrival, for the top's hold check to pass at its ports.
 set event_inputs [get_ports {evt_valid evt_addr[*] evt_time[*]}]
 set_input_delay {*}$evt_outside -max 1250 $event_inputs
-set_input_delay {*}$evt_outside -min 0 $event_inputs
+set_input_delay {*}$evt_outside -min -250 $event_inputs
 
 # control and reset from top flops
 set_input_delay {*}$core_outside -max 480 [get_ports {ctl_* core_rst_n}]
@@ -32,7 +35,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {sts_* res_*}]
 
 # scan chains, chain 0 on evt_clk and chains 1 to 4 on core_clk
 set_input_delay {*}$evt_outside -max $scan_delay [get_ports {scan_in[0]}]
-set_input_delay {*}$evt_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$evt_outside -min -250 [get_ports {scan_in[0]}]
 set_output_delay {*}$evt_outside -max $scan_delay [get_ports {scan_out[0]}]
 set_output_delay {*}$evt_outside -min 0 [get_ports {scan_out[0]}]
 set_input_delay {*}$core_outside -max $scan_delay [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]

@@ -17,6 +17,8 @@ if {$view_db eq "final.odb"} {
   set ::clock_tree_built 1
   read_constraints
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/flx_quadrant_$corner.spef
+  read_spef $view_dir/flx_quadrant_$corner.spef
 } else {
   read_constraints
   estimate_parasitics -placement

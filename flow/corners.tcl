@@ -29,6 +29,9 @@ proc open_corner_stage {odb tree_built} {
   free_scan_enable
   set_flow_dont_use
 
+  # the kit's hold buffers are delay cells that the platform's *xp* pattern bars
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
   # the kit estimates clock wires at 51 ohm/um, for thin layers; the trees are routed on M5 and up
   set_wire_rc -clock -layer M5
 }
@@ -72,6 +75,17 @@ proc hang_macro_clock_pins {pins} {
     $buffer setPlacementStatus PLACED
     puts "[[$iterm getInst] getName]/clk on [$buffer getName], from [$parent getName]"
     incr index
+  }
+}
+
+# the extractor's result reaches the timer only through a SPEF read back, at each corner; the
+# kit has one set of RC rules
+proc extract_routed {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$name.spef
   }
 }
 

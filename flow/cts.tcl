@@ -3,6 +3,10 @@ source flow/corners.tcl
 
 open_corner_stage 5_place.odb 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+detailed_placement
 estimate_parasitics -placement
 
 source flow/cts_$level.tcl

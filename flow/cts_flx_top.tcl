@@ -65,13 +65,19 @@ set top_loads {}
 foreach iterm [$core_net getITerms] {
   lappend top_loads $iterm
 }
-set input $core_net
-set steps [expr {int(ceil(($centre_x - $clock_trunk_spacing) / $clock_trunk_spacing))}]
-for {set step 1} {$step <= $steps} {incr step} {
-  set x [expr {min($step * $clock_trunk_spacing, $centre_x - 2.0)}]
+set input [clock_buffer clock_trunk_0 $core_net $clock_trunk_start $centre_y]
+set step 1
+for {set x [expr {$clock_trunk_start + $clock_trunk_spacing}]} {$x < $centre_x - $clock_trunk_spacing / 2} \
+    {set x [expr {$x + $clock_trunk_spacing}]} {
   set input [clock_buffer clock_trunk_$step $input $x $centre_y]
+  incr step
 }
 set centre [clock_buffer clock_trunk_centre $input $centre_x $centre_y]
+
+# the gates are the kit's strongest plain ICG in LVT: the partition pin hangs straight on a gate
+foreach gate {u_gate_q0.u_icg u_gate_q1.u_icg u_gate_q2.u_icg u_gate_q3.u_icg u_gate_fb.u_icg} {
+  [$block findInst $gate] swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+}
 
 # the H: north and south in the strip, with each partition's gate at the strip's edge toward its pin
 set gate_offset 1.5
@@ -177,7 +183,7 @@ set partition_mean [expr {[mean_arrival $partition_pins] + $partition_insertion}
 set cfg_target [expr {min($partition_mean, $cfg_clock_ceiling)}]
 set core_pins [clock_pins core_clk]
 set cfg_pins [clock_pins cfg_clk]
-set cfg_root [[[[$block findBTerm cfg_clk] getNet] getFirstOutput] getInst]
+set cfg_root [[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst]
 foreach {name pins target root} [list core $core_pins $partition_mean clock_top_root \
     cfg $cfg_pins $cfg_target [$cfg_root getName]] {
   set before [mean_arrival $pins]

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-open_corner_stage 8_route.odb 1
+open_corner_stage 9_eco.odb 1
 
 # fill without decap, whose first-metal shapes could break spacing to the routed wires; each
 # flavour's own filler, since the implant layers differ
@@ -16,13 +16,12 @@ file rename -force $build_dir/final.odb.tmp $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_routed final
 report_utilization final
 report_stage_timing final
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt
-foreach clock [get_property [all_clocks] full_name] {
-  lappend insertion $clock [format %.1f [mean_clock_arrival $clock ss]]
+foreach clock [all_clocks] {
+  lappend insertion [get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock] ss]]
 }
 set handle [open $report_dir/final_insertion.rpt w]
 puts $handle $insertion

@@ -9,3 +9,6 @@ set hold_margin 10.0
 
 # global route, with the placement estimate's reserve on every layer
 set routing_adjustment 0.25
+
+# repair on the routed and extracted database
+set eco_hold_margin 5.0

@@ -87,7 +87,10 @@ proc connect_scan_out {port net last_flop} {
       }
       odb::dbInst_destroy $driver
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port}_buffer]
+    # no brackets in a name made here: odb keeps them unescaped, and the parasitics of the
+    # buffer's nets were then not matched to its pins
+    regexp {\[(\d+)\]} $port -> index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}[$last_flop getLocation]

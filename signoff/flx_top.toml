@@ -4,6 +4,10 @@ patience = 4
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the partition's hand-off folder; -D partition=FOLDER judges the top against another copy
+[vars]
+partition = "build/flx_quadrant"
+
 [files]
 synth = "build/flx_top/1_synth.v"
 odb = "build/flx_top/final.odb"
@@ -25,9 +29,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "flx_quadrant"
-lef = "build/flx_quadrant/views/flx_quadrant.lef"
-gds = "build/flx_quadrant/final.gds"
-lib = { slow = "build/flx_quadrant/views/flx_quadrant_ss.lib", typical = "build/flx_quadrant/views/flx_quadrant_tt.lib", fast = "build/flx_quadrant/views/flx_quadrant_ff.lib" }
+lef = "$partition/views/flx_quadrant.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/views/flx_quadrant_ss.lib", typical = "$partition/views/flx_quadrant_tt.lib", fast = "$partition/views/flx_quadrant_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

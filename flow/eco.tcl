@@ -1,0 +1,53 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+open_corner_stage 8_route.odb 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+extract_routed 9_eco_routed
+report_stage_timing 9_eco_routed
+
+# a clean routed database passes through unchanged
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: no violation, nothing to repair"
+  write_stage 9_eco
+  exit
+}
+
+# every cell's place and master before the repair, to find the nets that it touches
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+detailed_placement
+
+# the router keeps a net's old wires, so every net on a new, moved or resized cell is routed anew
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets routed anew"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# the finished wires count as blockages here, so the few new routes may cross a full tile
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $report_dir/9_eco_drc.rpt -or_seed 7 -verbose 1
+check_antennas -report_file $report_dir/9_eco_antennas.rpt
+
+write_stage 9_eco

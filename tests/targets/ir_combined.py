@@ -1,0 +1,141 @@
+"""Static drop of both levels together, from the voltage files of the two sign-off runs.
+
+    python3 tests/targets/ir_combined.py PARTITION_IR TOP_IR REPORT
+
+PARTITION_IR and TOP_IR are the ir folders of the sign-off runs (build/signoff/NAME/ir), each with
+NET.voltage.csv and NET.log for every supply net.
+"""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+# 3% of the 0.63 V slow-corner supply, shared as 1% in the partition and 2% at the top
+LIMIT_MV = 18.9
+PARTITION_SHARE_MV = 6.3
+TOP_SHARE_MV = 12.6
+PARTITIONS = [f"u_quadrant{index}" for index in range(4)]
+
+lines = []
+failures = []
+
+
+class CannotRun(Exception):
+    pass
+
+
+def say(text=""):
+    lines.append(text)
+    print(text)
+
+
+def judge(ok, text):
+    say(("PASS " if ok else "FAIL ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def supply_volts(folder, net):
+    """The supply voltage that the solver held the sources at, from its report in the run's log."""
+    log = folder / f"{net}.log"
+    if not log.is_file():
+        raise CannotRun(f"{log} does not exist, so the supply voltage of {net} is not known")
+    found = {float(value) for value in
+             re.findall(r"Supply voltage\s*:\s*([-+\d.eE]+)\s*V", log.read_text(errors="replace"))}
+    if len(found) != 1:
+        raise CannotRun(f"{log} gives {len(found)} different supply voltages, one expected")
+    return found.pop()
+
+
+def read_drops(folder, net, volts):
+    """{instance: worst drop in mV} over every row of the net's voltage file."""
+    path = folder / f"{net}.voltage.csv"
+    if not path.is_file():
+        raise CannotRun(f"{path} does not exist")
+    drops = {}
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        missing = {"Instance", "Voltage"} - set(reader.fieldnames or [])
+        if missing:
+            raise CannotRun(f"{path} has no column {', '.join(sorted(missing))}")
+        for row in reader:
+            try:
+                drop = abs(float(row["Voltage"]) - volts) * 1e3
+            except ValueError:
+                raise CannotRun(f"{path}: voltage {row['Voltage']!r} of {row['Instance']} is no number")
+            name = row["Instance"].replace("\\", "")
+            drops[name] = max(drop, drops.get(name, 0.0))
+    if not drops:
+        raise CannotRun(f"{path} holds no voltage")
+    return drops
+
+
+def nets_of(folder):
+    if not folder.is_dir():
+        raise CannotRun(f"{folder} does not exist; run the layout checks of sign-off first")
+    nets = sorted(path.name[: -len(".voltage.csv")] for path in folder.glob("*.voltage.csv"))
+    if not nets:
+        raise CannotRun(f"{folder} holds no NET.voltage.csv")
+    return nets
+
+
+def combine(partition_folder, top_folder):
+    nets = nets_of(partition_folder)
+    if nets_of(top_folder) != nets:
+        raise CannotRun(f"the levels' supply nets differ: {' '.join(nets)} and {' '.join(nets_of(top_folder))}")
+    # drops count from the power net's voltage, for the ground net too
+    power = [net for net in nets if supply_volts(partition_folder, net) > 0]
+    if len(power) != 1:
+        raise CannotRun(f"{len(power)} power nets among {' '.join(nets)}, one expected")
+    reference = {"partition": supply_volts(partition_folder, power[0]), "top": supply_volts(top_folder, power[0])}
+    if abs(reference["partition"] - reference["top"]) > 1e-6:
+        raise CannotRun(f"the levels were analysed at {reference['partition']} V and {reference['top']} V")
+    supply = reference["top"]
+
+    say(f"static drop, partition ({partition_folder}) plus top ({top_folder})")
+    say(f"supply {supply:g} V as analysed; the limit is {LIMIT_MV:g} mV, 3% of 0.63 V at SS")
+    say()
+    say(f"{'net':<5} {'partition':<12} {'own mV':>7} {'top mV':>7} {'sum mV':>7} {'sum %':>6}")
+    worst = {}
+    for net in nets:
+        volts = {level: supply_volts(folder, net) for level, folder in
+                 (("partition", partition_folder), ("top", top_folder))}
+        own = read_drops(partition_folder, net, volts["partition"])
+        top = read_drops(top_folder, net, volts["top"])
+        own_worst = max(own.values())
+        absent = [name for name in PARTITIONS if name not in top]
+        if absent:
+            raise CannotRun(f"{top_folder / (net + '.voltage.csv')} gives no voltage at {' '.join(absent)}")
+        for name in PARTITIONS:
+            total = own_worst + top[name]
+            say(f"{net:<5} {name:<12} {own_worst:>7.2f} {top[name]:>7.2f} {total:>7.2f} "
+                f"{100 * total / (supply * 1e3):>5.2f}%")
+        worst[net] = (own_worst, max(top[name] for name in PARTITIONS))
+    say()
+    for net, (own_worst, top_worst) in worst.items():
+        say(f"{net}: partition {own_worst:.2f} mV of its {PARTITION_SHARE_MV:g} mV share, "
+            f"top at the partition pins {top_worst:.2f} mV of its {TOP_SHARE_MV:g} mV share")
+    say()
+    for net, (own_worst, top_worst) in worst.items():
+        total = own_worst + top_worst
+        judge(total <= LIMIT_MV, f"static drop of {net}, both levels: {total:.2f} mV, limit {LIMIT_MV:g} mV")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("partition_ir", type=Path)
+    parser.add_argument("top_ir", type=Path)
+    parser.add_argument("report", type=Path)
+    args = parser.parse_args()
+    try:
+        combine(args.partition_ir, args.top_ir)
+    except CannotRun as error:
+        judge(False, f"combined static drop cannot be measured: {error}")
+    args.report.parent.mkdir(parents=True, exist_ok=True)
+    args.report.write_text("\n".join(lines) + "\n")
+    sys.exit(1 if failures else 0)
+
+
+main()
