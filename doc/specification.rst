@@ -234,6 +234,37 @@ under the plan's 12,000, because the plan's estimate was high. No logic is added
 so the block holds about 4 x 22,800 + 11,900 = 103,100 placed cells and 20 macros before the
 clock tree and hold repair.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c528aa4, the last commit that changed ``rtl/``. The first full
+layout of both levels called for no RTL change: the one partition input that failed at placement
+(``core_rst_n``, -15.1 ps) closed with the clock tree's repair, and every other fault that the
+first sign-off runs found lay in the flow and the constraints. From freeze on, an RTL change needs
+a reason from a report, a review or a failing test, and the bench reaches 100% of lines and
+branches at both levels.
+
+The outlines at freeze follow from run q4 (commit c528aa4), which measured the partition's cell
+area at placement, taps included: 2,788 um2, which at 56% needs 4,979 um2 of placement area, and
+with the four banks (2,809 um2) a core of 7,788 um2. The outline in use is within 0.5% of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Size (um)
+     - Area (um2)
+   * - partition core
+     - 88.34 x 88.56
+     - 7,823.7
+   * - partition (die)
+     - 90.50 x 90.72
+     - 8,210.5
+   * - top (die)
+     - 245.01 x 197.44
+     - 48,374.8
+
 Clocks and modes
 ----------------
 

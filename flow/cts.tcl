@@ -4,8 +4,49 @@ source flow/corners.tcl
 open_corner_stage 5_place.odb 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# a buffer at every port, so that no port meets logic directly
+# a buffer at every port that meets logic
+set block [ord::get_db_block]
+set partition_ports {}
+foreach bterm [$block getBTerms] {
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] && [llength [lmap iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set iterm}]] == 0} {
+    [$bterm getNet] setDoNotTouch 1
+    lappend partition_ports [$bterm getName]
+  }
+}
 buffer_ports -inputs -outputs
+foreach name $partition_ports {
+  [[$block findBTerm $name] getNet] setDoNotTouch 0
+}
+puts "ports: [llength $partition_ports] wired straight to a partition, without a buffer"
+
+# at the top a port's buffer starts at its pin, and where the pin lies beside a partition, whose
+# margin has no row, detailed placement cannot reach a legal site; it starts in the nearest row
+# above or below the partition instead
+if {$level eq "flx_top"} {
+  set core [$block getCoreArea]
+  set margin [expr {round(1.1 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+    foreach partition [$block getInsts] {
+      if {[[$partition getMaster] getName] ne "flx_quadrant"} continue
+      set box [$partition getBBox]
+      if {$y + $height > [$box yMin] - $margin && $y < [$box yMax] + $margin &&
+          $x < [$box xMax] + $margin && $x > [$box xMin] - $margin - 2 * $margin} {
+        set below [expr {[$box yMin] - $margin - $height}]
+        set above [expr {[$box yMax] + $margin}]
+        set y [expr {abs($y - $below) < abs($y - $above) ? $below : $above}]
+      }
+    }
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+    $inst setLocation $x $y
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
 proc clock_buffer {name input x y} {
   global block clock_trunk_buffer
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -104,14 +104,20 @@ foreach {side quadrants} {north {0 1} south {2 3}} {
   }
 }
 
-# the top's own registers and the frame-buffer gate behind the centre, through a delay chain that
-# lands them in the partitions' window
+# the top's own registers and the frame-buffer gate behind the centre, each on a root of its own
+# with a delay chain that lands its flops in the partitions' window; on one root the gated flops
+# came 54 ps after the free ones
 set top_root [clock_buffer clock_top_root $centre [expr {$centre_x + 2.0}] $centre_y]
+set gate_root [clock_buffer clock_gate_root $centre [expr {$centre_x - 2.0}] $centre_y]
 foreach iterm $top_loads {
   if {[[$iterm getInst] getName] in {u_gate_q0.u_icg u_gate_q1.u_icg u_gate_q2.u_icg u_gate_q3.u_icg}} continue
   if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [$core_net getName]} continue
   $iterm disconnect
-  $iterm connect $top_root
+  if {[[$iterm getInst] getName] eq "u_gate_fb.u_icg"} {
+    $iterm connect $gate_root
+  } else {
+    $iterm connect $top_root
+  }
 }
 move_to u_gate_fb.u_icg [expr {$centre_x - 4.0}] [expr {$centre_y + 1.0}]
 move_to gate_en_fb_reg [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
@@ -160,7 +166,7 @@ proc lengthen {root_name} {
   set input [$root findITerm A]
   set net [$input getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_delay_$chain_index]
-  set output [odb::dbNet_create $block clock_delay_$chain_index]
+  set output [odb::dbNet_create $block clock_delay_${chain_index}_net]
   $output setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $net
@@ -181,11 +187,19 @@ set partition_insertion [dict get [read $handle] core_clk]
 close $handle
 set partition_mean [expr {[mean_arrival $partition_pins] + $partition_insertion}]
 set cfg_target [expr {min($partition_mean, $cfg_clock_ceiling)}]
-set core_pins [clock_pins core_clk]
+set free_pins {}
+set gated_pins {}
+foreach pin [clock_pins core_clk] {
+  if {[string match *buffer_clk* [get_full_name [get_nets -of_objects $pin]]]} {
+    lappend gated_pins $pin
+  } else {
+    lappend free_pins $pin
+  }
+}
 set cfg_pins [clock_pins cfg_clk]
 set cfg_root [[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst]
-foreach {name pins target root} [list core $core_pins $partition_mean clock_top_root \
-    cfg $cfg_pins $cfg_target [$cfg_root getName]] {
+foreach {name pins target root} [list core $free_pins $partition_mean clock_top_root \
+    gated $gated_pins $partition_mean clock_gate_root cfg $cfg_pins $cfg_target [$cfg_root getName]] {
   set before [mean_arrival $pins]
   set added 0
   while {[mean_arrival $pins] < $target - $clock_delay_step / 2} {

@@ -4,13 +4,15 @@ source flow/corners.tcl
 open_corner_stage 8_route.odb 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-extract_routed 9_eco_routed
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/8_route.spef
+}
 report_stage_timing 9_eco_routed
 
 # a clean routed database passes through unchanged
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "eco: no violation, nothing to repair"
-  write_stage 9_eco
+  file copy -force $build_dir/8_route.odb $build_dir/9_eco.odb
   exit
 }
 

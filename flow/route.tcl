@@ -12,3 +12,7 @@ detailed_route \
 check_antennas -report_file $report_dir/8_route_antennas.rpt
 
 write_stage 8_route
+
+# extraction drops the router's patches, so it follows the write; the repair stage reads its SPEF
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_route.spef

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates (10% on the SRAM views,
-which are typical only, so their figures are estimates), setup uncertainty of 3% of the period,
-8 ps of hold uncertainty, scan flops and regional clock gates in, and ideal clocks. Overflow is
-the global router's estimate at the end of placement. No run has reached routing, so no DRC
-count exists yet.
+Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% derates (10% on the SRAM
+views, which are typical only, so their figures are estimates), setup uncertainty of 3% of the
+period and 8 ps of hold uncertainty, with scan flops and regional clock gates in. Up to detailed
+placement the clocks are ideal; from the clock tree on they are propagated and the flow repairs
+at SS and FF together. Overflow is the global router's, DRC the router's own count at the end of
+detailed routing. Figures after routing are from the flow's own extraction; the sign-off runs
+extract afresh and are recorded in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1

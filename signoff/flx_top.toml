@@ -39,6 +39,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en low"
 
+# register-access inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words on 4-byte boundaries, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "no writable register has a bit above 15, so the upper half of the write data and its strobes are not stored"
+
 # shift mode keeps the functional budgets on the functional ports
 [[timing.port]]
 name = "q*_evt_*"

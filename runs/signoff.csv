@@ -1,0 +1,16 @@
+name,figure,value
+flx_quadrant,bench_convert_cycles,1040
+flx_quadrant,bench_lanes,1
+flx_quadrant,cell_area_um2,2843.04
+flx_quadrant,core_area_um2,7823.74
+flx_quadrant,die_area_um2,8210.52
+flx_quadrant,excepted_endpoints,176
+flx_quadrant,exceptions,12
+flx_quadrant,hold_slack_ns,0.000176
+flx_quadrant,max_delays_ns,4.9
+flx_quadrant,period_ns,0.941
+flx_quadrant,power_mw,27.3695
+flx_quadrant,setup_slack_ns,0.026141
+flx_quadrant,synth_cells,22137
+flx_quadrant,timed_endpoints,11736
+flx_quadrant,wire_length_um,90171.8
