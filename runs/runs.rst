@@ -100,6 +100,50 @@ extract afresh and are recorded in ``signoff.csv``.
      - +47.9
      - 0
      - not routed
+   * - q9, clock tree and global route
+     - flx_quadrant
+     - global route, repaired
+     - 23,469
+     - 2,896
+     - 57.8%
+     - +10.5
+     - 0
+     - +10.1
+     - 0
+     - not routed
+   * - q10, first detailed route
+     - flx_quadrant
+     - detailed route, extracted
+     - 23,469
+     - 2,896
+     - 57.8%
+     - +102.4
+     - 0
+     -
+     - 0
+     - 0
+   * - q12, ports buffered, event hold budget
+     - flx_quadrant
+     - final, extracted
+     - 23,582
+     - 2,886
+     - 57.5%
+     - +24.2
+     - 0
+     - +1.6
+     - 0
+     - 0
+   * - t7, trunk, H, gates, delay chains
+     - flx_top
+     - final, extracted
+     - 12,560
+     - 1,251
+     - 14.0% (macros dominate)
+     - +156.0
+     - 0
+     - +7.2
+     - 0
+     - 0
 
 ``make ci`` ran from a fresh clone at commit 564b311 with an empty home folder and ended
 ``ci: 8 passed, 0 failed`` in about 12 minutes (bench, mutants, lane, model and four-state checks,
@@ -109,11 +153,14 @@ Runs q3 and t2 were made from commit 02a246f and runs q4 and t3 from commit c528
 8 threads (``make place-all``). Between them the sequencer's strobe rule after a core reset and
 the form of the lane's reciprocal table changed (the lane was proved equivalent). Earlier runs were
 made on the way and are kept for their decisions; their figures are those the flow printed at the
-time, and their logs were not kept. Records: `partition size and
-lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_.
+time, and their logs were not kept. Runs q9 to q12 and t4 to t7 were
+made on the way from commit c1883b7 to e7ea083 with 8 threads (``make gds``). Records: `partition
+size and lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_, `partition clock
+tree <partition_clock_tree.rst>`_, `first routed partition <first_route.rst>`_, `top clock trunk
+<top_clock_tree.rst>`_, `sign-off runs <signoff_runs.rst>`_.
 
-.. image:: flx_quadrant_placed.png
+.. image:: flx_quadrant_routed.png
    :width: 45%
 
-.. image:: flx_top_placed.png
+.. image:: flx_top_routed.png
    :width: 45%

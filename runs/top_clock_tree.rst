@@ -53,3 +53,38 @@ Both runs stopped in the tree stage's legalization (``DPL-0036``): hold repair a
 delay cells on the 108 event inputs, whose ports sit 2 um above the partitions' own event pins.
 The cause and the fix in the partition's constraints are in the record of the first routed
 partition.
+
+With the partition's event budget in place, run t6 routed the top (0 router violations). The
+clock report on the extracted layout read the partition pins at 168.8 to 170.4 ps, but the top's
+own ``core_clk`` registers split in two: the 226 free flops at a mean of 296 ps and the 767 behind
+the frame-buffer gate at 350 ps, because the gate and its tree hung on the same root as the free
+flops. With the partitions' flops at 299 to 323 ps, the skew over all core flops was 103.3 ps. In
+run t7 the gate has a root and a delay chain of its own. The placement estimate of the clock wires
+reads about a quarter higher than the extracted layout, so each chain is sized on the estimate
+against an estimated target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition pins (ps)
+     - Top's free flops (ps)
+     - Gated flops (ps)
+     - All core flops, flat (ps)
+     - Skew (ps)
+   * - t6
+     - 168.8 to 170.4
+     - mean 296
+     - mean 350
+     - 256.5 to 359.8
+     - 103.3
+   * - t7
+     - 200.6 to 201.1
+     - 281.5 and up
+     - up to 381.6
+     - 281.5 to 381.6
+     - 100.1
+
+Run t7 misses the 100 ps limit by 0.1 ps. Its chains added two buffers to each root, where the
+estimate asked for about one and a half, and the pins moved 31 ps later because the centre buffer
+now drives five loads. The next run sizes the chains from extracted arrivals.

@@ -422,6 +422,16 @@ def check_chains(design, cells, chain_count, report_files):
     return chains, problems, len(scan_flops), len(other_flops)
 
 
+# the kit's plain integrated clock gates differ only in drive and threshold: a latch open while
+# CLK is low, passing CLK while ENA or SE was high
+def clock_gate_model(kind):
+    return (f'module {kind} (output logic GCLK, input logic ENA, input logic SE, input logic CLK);\n'
+            '  logic enable_latched;\n'
+            '  always_latch if (!CLK) enable_latched = ENA | SE;\n'
+            '  assign GCLK = CLK & enable_latched;\n'
+            'endmodule\n')
+
+
 def flush(design, level, chains, cells, models, kinds, netlists, build_dir, simulator, threads):
     chain_count = len(chains)
     longest = max(len(chain['flops']) for chain in chains)
@@ -441,6 +451,8 @@ def flush(design, level, chains, cells, models, kinds, netlists, build_dir, simu
         for kind in sorted(kinds):
             if kind in models:
                 sources.append(models[kind][0])
+            elif re.fullmatch(r'ICGx\d+_ASAP7_75t_(R|L|SL)', kind):
+                handle.write(clock_gate_model(kind))
             elif kind in cells:
                 model = verilog_model(cells[kind])
                 if model is None:

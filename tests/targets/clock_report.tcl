@@ -94,12 +94,20 @@ if {$parasitics ne "estimated from the placement (no routed wires)"} {
   foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1] \n] {
     set name [string trim $line]
     if {$name eq ""} continue
+    # an input port is a driver too; one that no cell reads has no wire to carry parasitics
     set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
     if {[llength $pin] != 1} {
       incr bare
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
+    if {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr bare
     }

@@ -12,10 +12,11 @@ import re
 import sys
 from pathlib import Path
 
-# 3% of the 0.63 V slow-corner supply, shared as 1% in the partition and 2% at the top
-LIMIT_MV = 18.9
-PARTITION_SHARE_MV = 6.3
-TOP_SHARE_MV = 12.6
+# 3% of the supply that sign-off analyses at, as its own ir check, shared as 1% in the partition
+# and 2% at the top
+LIMIT_PCT = 3.0
+PARTITION_SHARE_PCT = 1.0
+TOP_SHARE_PCT = 2.0
 PARTITIONS = [f"u_quadrant{index}" for index in range(4)]
 
 lines = []
@@ -93,9 +94,10 @@ def combine(partition_folder, top_folder):
     if abs(reference["partition"] - reference["top"]) > 1e-6:
         raise CannotRun(f"the levels were analysed at {reference['partition']} V and {reference['top']} V")
     supply = reference["top"]
+    limit_mv = LIMIT_PCT * supply * 10
 
     say(f"static drop, partition ({partition_folder}) plus top ({top_folder})")
-    say(f"supply {supply:g} V as analysed; the limit is {LIMIT_MV:g} mV, 3% of 0.63 V at SS")
+    say(f"supply {supply:g} V as analysed; the limit is {limit_mv:g} mV, {LIMIT_PCT:g}% of it")
     say()
     say(f"{'net':<5} {'partition':<12} {'own mV':>7} {'top mV':>7} {'sum mV':>7} {'sum %':>6}")
     worst = {}
@@ -115,12 +117,13 @@ def combine(partition_folder, top_folder):
         worst[net] = (own_worst, max(top[name] for name in PARTITIONS))
     say()
     for net, (own_worst, top_worst) in worst.items():
-        say(f"{net}: partition {own_worst:.2f} mV of its {PARTITION_SHARE_MV:g} mV share, "
-            f"top at the partition pins {top_worst:.2f} mV of its {TOP_SHARE_MV:g} mV share")
+        say(f"{net}: partition {own_worst:.2f} mV of its {PARTITION_SHARE_PCT * supply * 10:g} mV share, "
+            f"top at the partition pins {top_worst:.2f} mV of its {TOP_SHARE_PCT * supply * 10:g} mV share")
     say()
     for net, (own_worst, top_worst) in worst.items():
         total = own_worst + top_worst
-        judge(total <= LIMIT_MV, f"static drop of {net}, both levels: {total:.2f} mV, limit {LIMIT_MV:g} mV")
+        judge(total <= limit_mv, f"static drop of {net}, both levels: {total:.2f} mV "
+              f"({100 * total / (supply * 1e3):.2f}%), limit {limit_mv:g} mV")
 
 
 def main():

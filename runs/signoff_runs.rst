@@ -1,0 +1,80 @@
+Full sign-off runs
+==================
+
+Both levels were judged in full by ``signoff run`` at commit e7ea083, the partition (run q12)
+first and then the top (run t7) against the partition's views and GDS. The verdict lines are in
+``signoff_flx_quadrant.txt`` and ``signoff_flx_top.txt``, and the main figures in ``signoff.csv``.
+
+The partition gives ``SIGNOFF PASS`` on all 27 checks that apply. Its tightest figures are setup
++26.1 ps at SS and hold +0.2 ps at FF, static drop 0.42% (limit 1%) at 27.4 mW of workload
+power, and clock skew 21.4 ps. Two earlier runs on the way found what had to change first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failed
+     - Cause
+     - Fix
+   * - q10 (trial copy)
+     - ``electrical``, ``parasitics``, ``power``, ``ir``, ``crossings``
+     - ports unbuffered; scan-out buffers named with brackets; no crossing listed
+     - ``buffer_ports``; plain names; five ``[[crossing]]`` entries
+   * - q11
+     - ``routing`` (7,944 ``Min_Area`` markers on M2 and more), ``drc``, ``lvs``
+     - the repair stage extracted the routed database and then wrote it, and extraction drops
+       the router's patches
+     - the routing stage writes its database before extraction and its SPEF after; the repair
+       stage reads that SPEF and copies a clean database unchanged
+   * - q12
+     - none
+     -
+     -
+
+The top passes ``lock``, ``size``, ``placement``, ``structure``, ``parasitics``, ``slack``,
+``design``, ``equiv``, ``corners``, ``crossings``, ``grid``, ``constrained``, ``macros``, ``bench``,
+``coverage``, ``exceptions``, ``sdc``, ``routing``, ``gatesim``, ``power``, ``rtl`` and ``lvs``,
+and fails four, each listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 10 pins over; worst place1652/A 0.3479 ns (at most 0.32)
+         fail port_buffers: 128 ports meet logic with no buffer or pad between: q0_evt_addr[0], ...
+   FAIL  clocks       20 of 22 items passed
+         fail slew/func/TT: 70.867 ps (at most 60), out_domain_rst_n_reg/CLK; 1 of 1197 pins over
+   FAIL  ir           0 of 2 items passed
+         fail drop/VSS: 2.62 % (at most 2), 18.3 mV at u_quadrant2 (47.268, 47.967)
+         fail drop/VDD: 2.5954 % (at most 2), 18.2 mV at u_quadrant1 (197.748, 149.865)
+
+The drop at the top is worst at the partitions' supply pins, with the bumps 40 um apart. The
+partition's own drop of 2.9 mV adds to it, so both levels together reach 3.01% on VDD
+(``make ir-combined``), just over the 3% that the two shares allow. The top's event ports run
+straight into partition pins across the 2 um margin, with no row at the top for a buffer, and
+sign-off counts the partition pin as logic. Slew at SS exceeds the Liberty limit on ten long nets
+that the repair stage does not treat yet.
+
+The project's own checks ran on the same final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing`` (both netlists in ``sta``, each partition copy with its own SPEF)
+     - pass: func SS +64.6 / +19.7 ps, func FF +301.1 / +6.4 ps, shift SS +377.4 / +25.5 ps,
+       shift FF +538.4 / +6.4 ps (setup / hold), every net annotated
+   * - ``make scan-sim LEVEL=flx_top`` (full chip, both netlists)
+     - pass: 24 of 24 chains, 12,117 flops, none crossing a domain or ending on a synchronizer
+   * - ``make clock-report`` (both levels)
+     - partition pass; top fails on the core skew only, 100.1 ps against 100 ps
+   * - ``make layout-targets`` (both levels)
+     - pass: SLVT 0.57% and 0.17%, channels 11.93 um
+   * - ``make ir-combined``
+     - fail on VDD, 21.08 mV (3.01%); VSS 20.44 mV passes
+   * - ``bash tests/xcheck.sh`` (four-state, Icarus)
+     - pass at the landing's CI run
+
+``make signoff`` was not run from a clean checkout: every stage above ran through ``make`` in one
+build folder, and its figures come from those stages. A clean run takes about two hours at 8
+threads and is the next work, together with the misses above.
