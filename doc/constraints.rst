@@ -95,7 +95,17 @@ Port budgets
 Every input and output delay counts from the mean clock arrival at the port
 registers of its clock (``at_mean_arrival``, from ``/opt/signoff/sdc.tcl``).
 Before the clock tree is built this is the clock edge itself. Every minimum
-delay is 0.
+delay is 0, except at the partition's event inputs and ``scan_in[0]``.
+
+The top has no register of its own on the event clocks, so its event ports
+count from the clock edge at the port, and a minimum delay of 0 means the
+sensor tier holds its data for no time after that edge. The top's event tree
+reaches a partition's ``evt_clk`` pin about 200 ps after the port at SS, and
+the top's 2 um margin above each partition has no row for delay cells. The
+partition therefore holds its event inputs and ``scan_in[0]`` 250 ps past its
+own mean clock arrival (``set_input_delay -min -250``), so that its own hold
+repair puts the delay next to the event FIFO, and its timing view carries a
+hold time at those pins that the top meets with a bare wire.
 
 .. list-table:: Top level
    :header-rows: 1

@@ -145,9 +145,10 @@ extract afresh and are recorded in ``signoff.csv``.
      - 0
      - 0
 
-``make ci`` ran from a fresh clone at commit 564b311 with an empty home folder and ended
-``ci: 8 passed, 0 failed`` in about 12 minutes (bench, mutants, lane, model and four-state checks,
-the partition through global placement with its checks, and the early sign-off of both levels).
+``make ci`` ran from a fresh clone at commit 80e5013 with an empty home folder and ended
+``ci: 8 passed, 0 failed`` in about 15 minutes on a loaded machine (bench, coverage and mutants at
+both levels, lane, model and four-state checks, the partition through global placement with its
+checks, and the early sign-off of both levels).
 
 Runs q3 and t2 were made from commit 02a246f and runs q4 and t3 from commit c528aa4, each with
 8 threads (``make place-all``). Between them the sequencer's strobe rule after a core reset and

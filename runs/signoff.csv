@@ -14,3 +14,19 @@ flx_quadrant,setup_slack_ns,0.026141
 flx_quadrant,synth_cells,22137
 flx_quadrant,timed_endpoints,11736
 flx_quadrant,wire_length_um,90171.8
+flx_top,bench_convert_cycles,1040
+flx_top,bench_lanes,1
+flx_top,cell_area_um2,1127.81
+flx_top,convert_latency_cycles,16
+flx_top,core_area_um2,47404.4
+flx_top,die_area_um2,48374.4
+flx_top,excepted_endpoints,348
+flx_top,exceptions,18
+flx_top,hold_slack_ns,0.006368
+flx_top,max_delays_ns,8.1
+flx_top,period_ns,0.941
+flx_top,power_mw,140.811
+flx_top,setup_slack_ns,0.162911
+flx_top,synth_cells,7526
+flx_top,timed_endpoints,6594
+flx_top,wire_length_um,129673

@@ -31,10 +31,10 @@ power, and clock skew 21.4 ps. Two earlier runs on the way found what had to cha
      -
      -
 
-The top passes ``lock``, ``size``, ``placement``, ``structure``, ``parasitics``, ``slack``,
-``design``, ``equiv``, ``corners``, ``crossings``, ``grid``, ``constrained``, ``macros``, ``bench``,
-``coverage``, ``exceptions``, ``sdc``, ``routing``, ``gatesim``, ``power``, ``rtl`` and ``lvs``,
-and fails four, each listed in ``signoff/pending``:
+The top gives ``SIGNOFF FAIL`` with 26 checks passed, among them ``slack`` (setup +162.9 ps at
+SS, hold +6.4 ps at FF), ``drc``, ``lvs``, ``mutants`` (28 of 30 and 20 of 20) and ``levels``,
+which rests on the partition's passing run. It fails three, each listed in ``signoff/pending``,
+which did not yet exist when the run started:
 
 .. code-block:: text
 
@@ -46,6 +46,8 @@ and fails four, each listed in ``signoff/pending``:
    FAIL  ir           0 of 2 items passed
          fail drop/VSS: 2.62 % (at most 2), 18.3 mV at u_quadrant2 (47.268, 47.967)
          fail drop/VDD: 2.5954 % (at most 2), 18.2 mV at u_quadrant1 (197.748, 149.865)
+
+Run again alone with the rows in place (``--only electrical,clocks,ir``), the three give OPEN.
 
 The drop at the top is worst at the partitions' supply pins, with the bumps 40 um apart. The
 partition's own drop of 2.9 mV adds to it, so both levels together reach 3.01% on VDD
