@@ -17,7 +17,7 @@ missing file, a missing clock tree, a path that is not timed).
 | SLVT share of the logic cells, each level | 28% | `layout_targets.py` |
 | partition utilization | reported against the planned 56% | `layout_targets.py` |
 | channels between the partitions of a column | 12 um | `layout_targets.py` |
-| static drop of both levels together | 18.9 mV (3% of 0.63 V) | `ir_combined.py` |
+| static drop of both levels together | 3% of the supply that sign-off analyses at (21 mV of 0.7 V) | `ir_combined.py` |
 
 ## Clock report
 
@@ -65,8 +65,9 @@ listed but not judged.
 `ir_combined.py` reads `NET.voltage.csv` and `NET.log` of each supply net from the `ir` folders of
 the two sign-off runs (`build/signoff/flx_quadrant/ir` and `build/signoff/flx_top/ir`). For each
 net it adds the partition's worst drop anywhere to the top's worst drop at each partition instance,
-and judges the largest sum. The supply voltage is the one the solver reports in the log. The
-shares of each level (6.3 mV and 12.6 mV) are listed for reference, since sign-off judges them.
+and judges the largest sum against 3% of the supply voltage that the solver reports in the log,
+the basis of sign-off's own `ir` check. The shares of each level (1% and 2%) are listed for
+reference, since sign-off judges them.
 
 ## Running
 
