@@ -15,7 +15,7 @@ export PLATFORM_DIR KIT_DIR THREADS CLOCK_PERIOD
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn gpl place cts grt route eco final gds views layout-all power-sources scan-sim flat-timing clock-report layout-targets ir-combined targets signoff check picture place-all ci-quadrant ci clean-level FORCE
+.PHONY: all kit synth floorplan pdn gpl place cts grt route eco final gds views layout-all power-sources scan-sim scan-sim-eco1 flat-timing clock-picture clock-report layout-targets ir-combined targets signoff check picture place-all ci-quadrant ci clean-level FORCE
 FORCE:
 
 all: place-all
@@ -165,6 +165,9 @@ build/flx_quadrant/views/flx_quadrant_ff.lib: build/flx_quadrant/views.sha256 | 
 	$(VIEW_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_ff.log; exit 1; }
 build/flx_quadrant/views/flx_quadrant.lef: build/flx_quadrant/views/flx_quadrant_ss.lib
 
+# release 1.1: the functional change of the released top
+include flow/eco1.mk
+
 # stage targets for LEVEL
 synth: build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -223,40 +226,54 @@ SCAN_DATABASES_flx_top := build/flx_top/$(SCAN_STAGE).odb build/flx_quadrant/$(S
 scan-sim: $(SCAN_DATABASES_$(LEVEL))
 	$(PYTHON) tests/scan/scan_flush.py $(LEVEL) $(SCAN_DATABASES_$(LEVEL))
 
+scan-sim-eco1: $(ECO1)/final.odb build/flx_quadrant/final.odb
+	$(PYTHON) tests/scan/scan_flush.py flx_top $^ --build-dir build/scan/flx_top_eco1
+
 # flat timing of both levels from their full sign-off runs, four sta sessions of one thread each
 FLAT_TOP ?= build/signoff/flx_top
 FLAT_PARTITION ?= build/signoff/flx_quadrant
+FLAT_OUT ?= build/flat/signoff
 flat-timing:
-	$(PYTHON) tests/flat/run_flat.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) --out build/flat/signoff
+	$(PYTHON) tests/flat/run_flat.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) --out $(FLAT_OUT)
 
 # targets that sign-off does not measure, on the final layout of each level; every script exits
 # non-zero on a miss or on anything it cannot measure, and leaves its report behind
 TARGETS_STAGE ?= final
-TARGETS_DIR ?= build/$(LEVEL)/reports
+TARGETS_BUILD ?= build/$(LEVEL)
+TARGETS_DIR ?= $(TARGETS_BUILD)/reports
+TARGETS_ENV = $($(LEVEL)_ENV) BUILD_DIR=$(TARGETS_BUILD)
 PARTITION_CLOCK_REPORT ?= build/flx_quadrant/reports/clock_report.rpt
+IR_TOP ?= build/signoff/flx_top/ir
 IR_COMBINED_REPORT ?= build/flx_top/reports/ir_combined.rpt
 
 clock-report:
 	mkdir -p $(TARGETS_DIR)
-	$($(LEVEL)_ENV) DATABASE=build/$(LEVEL)/$(TARGETS_STAGE).odb REPORT=$(TARGETS_DIR)/clock_report.rpt \
+	$(TARGETS_ENV) DATABASE=$(TARGETS_BUILD)/$(TARGETS_STAGE).odb REPORT=$(TARGETS_DIR)/clock_report.rpt \
 	  PARTITION_REPORT=$(PARTITION_CLOCK_REPORT) $(OR_RUN) tests/targets/clock_report.tcl \
 	  > $(TARGETS_DIR)/clock_report.log 2>&1 || { grep -E "^(FAIL|Error)" $(TARGETS_DIR)/clock_report.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(TARGETS_DIR)/clock_report.rpt
-	$($(LEVEL)_ENV) CORNER=ff DATABASE=build/$(LEVEL)/$(TARGETS_STAGE).odb REPORT=$(TARGETS_DIR)/clock_report_ff.rpt \
+	$(TARGETS_ENV) CORNER=ff DATABASE=$(TARGETS_BUILD)/$(TARGETS_STAGE).odb REPORT=$(TARGETS_DIR)/clock_report_ff.rpt \
 	  PARTITION_REPORT=$(basename $(PARTITION_CLOCK_REPORT))_ff.rpt $(OR_RUN) tests/targets/clock_report.tcl \
 	  > $(TARGETS_DIR)/clock_report_ff.log 2>&1 || { grep -E "^(FAIL|Error)" $(TARGETS_DIR)/clock_report_ff.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(TARGETS_DIR)/clock_report_ff.rpt
 
 layout-targets:
 	mkdir -p $(TARGETS_DIR)
-	$(OR_RUN) -python tests/targets/layout_targets.py $(LEVEL) build/$(LEVEL)/$(TARGETS_STAGE).odb \
+	$(OR_RUN) -python tests/targets/layout_targets.py $(LEVEL) $(TARGETS_BUILD)/$(TARGETS_STAGE).odb \
 	  $(TARGETS_DIR)/layout_targets.rpt > $(TARGETS_DIR)/layout_targets.log 2>&1 || \
 	  { grep -E "^(FAIL|Error)" $(TARGETS_DIR)/layout_targets.log; exit 1; }
 	grep -E "^(PASS|FAIL|NOTE)" $(TARGETS_DIR)/layout_targets.rpt
 
+# the top's clock structure from its final database
+clock-picture:
+	$(TARGETS_ENV) DATABASE=$(TARGETS_BUILD)/$(TARGETS_STAGE).odb STRUCTURE=$(TARGETS_BUILD)/clock_structure.txt \
+	  $(OR_RUN) flow/clock_structure.tcl > $(TARGETS_BUILD)/logs/clock_structure.log 2>&1 || \
+	  { tail -5 $(TARGETS_BUILD)/logs/clock_structure.log; exit 1; }
+	$(PYTHON_EXE) flow/clock_picture.py $(TARGETS_BUILD)/clock_structure.txt $(TARGETS_BUILD)/clock_structure.png
+
 # from the ir folders of both levels' full sign-off runs
 ir-combined:
-	$(PYTHON) tests/targets/ir_combined.py build/signoff/flx_quadrant/ir build/signoff/flx_top/ir \
+	$(PYTHON) tests/targets/ir_combined.py build/signoff/flx_quadrant/ir $(IR_TOP) \
 	  $(IR_COMBINED_REPORT)
 
 # the partition's clock report first, since the top's flat figures are built on it
@@ -266,21 +283,30 @@ targets:
 	  $(MAKE) --no-print-directory -k clock-report layout-targets LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory ir-combined || status=1; \
+	$(MAKE) --no-print-directory -k clock-report layout-targets LEVEL=flx_top TARGETS_BUILD=$(ECO1) || status=1; \
+	$(MAKE) --no-print-directory ir-combined IR_TOP=build/signoff/flx_top_eco1/ir \
+	  IR_COMBINED_REPORT=$(ECO1)/reports/ir_combined.rpt || status=1; \
 	exit $$status
 
-# every level to GDS, the full sign-off run of each, and the project's own checks of the layout
+# every level to GDS, the released top's change, the full sign-off run of each, and the project's
+# own checks of each layout
 signoff:
 	$(MAKE) layout-all
+	$(MAKE) eco1
 	$(MAKE) power-sources
 	status=0; \
 	signoff run signoff/flx_quadrant.toml -j $(THREADS) > build/signoff_flx_quadrant.log 2>&1 || status=1; \
 	signoff run signoff/flx_top.toml -j $(THREADS) > build/signoff_flx_top.log 2>&1 || status=1; \
-	tail -n 1 build/signoff_flx_quadrant.log build/signoff_flx_top.log; \
+	signoff run signoff/flx_top_eco1.toml -j $(THREADS) > build/signoff_flx_top_eco1.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_flx_quadrant.log build/signoff_flx_top.log build/signoff_flx_top_eco1.log; \
 	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_quadrant || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_top || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim-eco1 || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=build/signoff/flx_top_eco1 FLAT_OUT=build/flat/eco1 || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	bash tests/xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
 	exit $$status
 
 # the lane mutants that survive the sign-off draw, each killed or proved equivalent; outside CI

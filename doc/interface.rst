@@ -425,7 +425,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at 12-bit byte offsets. Bits not listed read as 0
-and ignore writes.
+and ignore writes. The table gives register map revision 1.1, and the earlier
+revision is listed under `Register map revisions`_.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +440,9 @@ and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x464C5801
-     - Identification.
+     - 0x464C5802
+     - [31:8] 0x464C58 ("FLX" in ASCII), [7:0] register map revision
+       (0x02).
    * - 0x004
      - PARAMS
      - RO
@@ -469,7 +471,8 @@ and ignore writes.
      - WO
      -
      - Writing 1 to bit q (0 to 3) clears quadrant q's counters. Bit 4
-       clears FRAMES, OVERRUNS and STROBE_ERRORS. Reads return 0 with OKAY.
+       clears FRAMES, OVERRUNS, STROBE_ERRORS and FRAMES_READ. Reads return
+       0 with OKAY.
    * - 0x018
      - FRAMES
      - RO
@@ -492,6 +495,13 @@ and ignore writes.
      - 0
      - [15:0] core cycles of the last conversion, from the ``ctl_convert``
        pulse to the write of frame word 511, both included.
+   * - 0x028
+     - FRAMES_READ
+     - RO
+     - 0
+     - Buffers freed by the frame reader, one for each frame read into the
+       stream FIFO and one for each frame dropped by a stream reset. Wraps
+       at 2^32.
    * - 0x100 + 0x10 q
      - EVENTS_q
      - RO
@@ -534,6 +544,60 @@ before the first event of the frame in which the gate opens is counted.
 ``DROPS_q`` is exact as long as fewer than 16 drops happen while the
 quadrant's gate is closed, since the drop count crosses from ``evt_clk`` as a
 4-bit Gray code.
+
+FRAMES counts a frame at the edge at which its buffer becomes full, and
+FRAMES_READ counts it at the edge at which the reader frees that buffer, which
+is also the edge at which the buffer's full bit in STATUS falls. The reader
+frees a buffer one core edge after the edge that writes the frame's last word
+into the stream FIFO. Up to nine beats of the frame (four FIFO words and the
+beat on the port) may then still wait for ``axis_tready``, and they are sent
+unless a core or stream reset comes first. A stream reset that drops the frame
+being read frees its buffer in the same way (see `Stream reset`_), and
+FRAMES_READ counts that frame too. A clear in the cycle of a release wins, as
+it does over a count of FRAMES, and the release is not counted.
+
+Every conversion counts once, in FRAMES when it takes a buffer or in OVERRUNS
+when it finds none free. In every core cycle FRAMES - FRAMES_READ, taken
+modulo 2^32, equals the number of full buffers (STATUS [4] plus STATUS [5]),
+so it lies between 0 and 2. A conversion finds no free buffer only when both
+buffers are full as it starts, so a rising OVERRUNS shows a stream that does
+not keep up. A frame counted in FRAMES_READ reaches the port in full
+unless a core or stream reset comes first, but the counters do not show the
+frames that a stream reset loses. The two counters are read in separate
+transactions, so FRAMES_READ should be read first. The difference read then
+lies between 0 and 2 plus the number of frames written between the two reads.
+These bounds hold from a core reset and from a clear whose edge leaves both
+buffers free. A clear that leaves k buffers full lowers the difference by k
+until the next clear or core reset.
+
+Register map revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.1 adds FRAMES_READ and the new ID. Ports, clocks, resets,
+partitions and every other register are the same in both revisions, and
+software tells them apart by ID [7:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Revision
+     - Layout
+     - ID
+     - Offset 0x028
+   * - 1.0
+     - ``flx_top``
+     - 0x464C5801
+     - Unmapped. A read returns 0 with SLVERR.
+   * - 1.1
+     - ``flx_top_eco1``
+     - 0x464C5802
+     - FRAMES_READ. A read returns the count with OKAY.
+
+A write to 0x028 returns SLVERR in both revisions. The 1.0 layout is built
+from ``rtl/``. The 1.1 layout is made by an engineering change on the 1.0
+database, with the RTL change held as ``eco/flx_top_eco1.rtl.patch`` and
+applied to a copy of ``rtl/``, so both layouts stay buildable.
 
 Frame sequencing
 ----------------
@@ -717,7 +781,8 @@ Requests that meet
        ``axil_rvalid`` and ``axil_bvalid`` rising at the same edge
      - The read returns the old value, and the write takes effect.
    * - Counter increment and its clear in one cycle
-     - The counter reads 0 afterwards. The clear wins.
+     - The counter reads 0 afterwards. The clear wins. A buffer that is
+       filled or freed in that cycle is still taken or freed.
    * - Write to ENABLE or DEAD_TIME whose ``axil_bvalid`` rises at the edge
        after the one that samples ``frame_end``
      - The sequencer samples the old value. One whose ``axil_bvalid`` rises
@@ -760,9 +825,9 @@ A reset of ``core_rst_n`` alone returns the core domain to its reset state:
 
 - The sequencer enters WAIT with no pending strobe. The enables are 0xF
   (STATUS [11:8]), both buffers are free, the reader is idle, buffer 0 is
-  next in turn, and FRAMES, OVERRUNS, STROBE_ERRORS and CONVERT_CYCLES are
-  0. A frame in any state is abandoned, and frames waiting in a full buffer
-  are lost.
+  next in turn, and FRAMES, FRAMES_READ, OVERRUNS, STROBE_ERRORS and
+  CONVERT_CYCLES are 0. A frame in any state is abandoned, and frames
+  waiting in a full buffer are lost.
 - Each partition clears its valid bits, its pipeline and its counters. Every
   regional gate opens. A clear held for a closed gate is dropped.
 - Both sides of each event FIFO are reset. Events sent during the reset are
@@ -840,8 +905,9 @@ frame whose reading has not started, whether the reader has just taken its
 buffer or the buffer is waiting full, is kept and is sent from word 0 once
 the handshake ends. The stream therefore restarts with beat 0 of a frame,
 with ``axis_tuser``. The frame on the port and the frame being read, which
-may be one frame, are the only ones lost. Nothing in the core or
-configuration domain is affected apart from the reader and the freed buffer.
+may be one frame, are the only ones lost, and both are counted in
+FRAMES_READ. Nothing in the core or configuration domain is affected apart
+from the reader, the freed buffer and FRAMES_READ.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

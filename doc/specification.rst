@@ -411,6 +411,28 @@ as the interface document states, together with the minimum gap of
 ``1024/LANES + 90`` core cycles (1114 at one lane) from ``frame_end`` to
 ``frame_start``.
 
+The sequencer also keeps the frame counters of the register map. FRAMES or
+OVERRUNS counts each conversion as it ends, STROBE_ERRORS holds the early and
+late strobe counts, and FRAMES_READ counts each buffer that the reader frees,
+whether its last word has entered the stream FIFO or a stream reset has
+dropped its frame. FRAMES_READ counts at the edge at which the buffer's full
+flag clears and FRAMES at the edge at which it is set, so FRAMES - FRAMES_READ
+is the number of full buffers, 0 to 2, from every core reset and every clear
+that leaves both buffers free. All of these counters are ``core_clk`` flops in
+``flx_sequencer``, reset by the core reset and cleared by bit 4 of CLEAR, and
+a clear wins over a count in the same cycle. The register file reads them on
+``cfg_clk`` straight from those flops. Every ``cfg_clk`` edge is also a
+``core_clk`` edge, so these are ordinary timed paths with no synchronizer, and
+all 32 bits of a counter are sampled at one edge.
+
+FRAMES_READ and the ID value 0x464C5802 form register map 1.1, the only
+functional change of release 1.1. That release is the layout
+``flx_top_eco1``, made by an engineering change on the released ``flx_top``
+database with the RTL patch ``eco/flx_top_eco1.rtl.patch``. ``rtl/`` keeps
+the 1.0 RTL, and its layout ``flx_top`` keeps register map 1.0, in which ID
+reads 0x464C5801 and offset 0x028 answers with SLVERR. The interface document
+gives both maps.
+
 Floorplan
 ---------
 

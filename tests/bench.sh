@@ -3,6 +3,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+rtl=${RTL_DIR:-rtl}
+tb=${TB_DIR:-tb}
 period_ns=${PERIOD_NS:-0.941}
 runs=(
   "+test=workload"
@@ -25,7 +27,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style \
   --top-module flx_tb -Mdir "$build/obj" -o flx_tb \
-  rtl/flx_pkg.sv $(ls rtl/*.sv | grep -v flx_pkg.sv) tb/models/*.sv tb/flx_stream_checker.sv tb/flx_axil_checker.sv tb/flx_tb.sv \
+  "$rtl/flx_pkg.sv" $(ls "$rtl"/*.sv | grep -v flx_pkg.sv) "$tb"/models/*.sv "$tb/flx_stream_checker.sv" "$tb/flx_axil_checker.sv" "$tb/flx_tb.sv" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -n 40 "$build/build.log"

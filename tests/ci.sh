@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(model lane xcheck function_top function_quadrant flow early_quadrant early_top)
+  steps=(model lane xcheck function_top function_quadrant function_eco1 flow early_quadrant early_top)
 fi
 
 passed=0
@@ -80,6 +80,15 @@ for step in "${steps[@]}"; do
     function_quadrant)
       signoff_step function_quadrant signoff/flx_quadrant.toml --only lock,design,bench,coverage,mutants -j 8
       status=$? ;;
+    function_eco1)
+      if make eco1-src > build/ci/eco1_src.log 2>&1; then
+        signoff_step function_eco1 signoff/flx_top_eco1.toml --only lock,design,bench -j 8
+        status=$?
+      else
+        tail -n 5 build/ci/eco1_src.log
+        echo "the release 1.1 patches do not apply"
+        status=1
+      fi ;;
     flow)
       [ $flow_started -eq 1 ] && wait_flow
       grep -E "^(PASS|FAIL)" build/ci/flow.log
