@@ -11,7 +11,8 @@ the first specification, worked against the event FIFO as built, and row 14
 was found by the testbench on the first RTL. Rows 15 to 20 hold for the
 changed plan of the closure work (the band of rows for the port buffers, the
 top's new power grid, the latency plan of the built trunk and the event input
-budget), worked through the same way before its first run.
+budget), worked through the same way before its first run. Rows 21 to 27 hold
+for the release 1.1 change and its ECO method.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +209,91 @@ budget), worked through the same way before its first run.
      - minor
      - The floorplan section states the placed gap.
      - placement of run t8
+   * - 21
+     - Release 1.1: the cone comparison by values alone reused 33 released
+       nets for the new cones. A counter's carry is all but constant over
+       random states, so the new incrementer took its upper carries from
+       write-decode and clear logic, and the rebuilt read mux took bits 17
+       to 22 of FRAMES and OVERRUNS from incrementer nets, which differ
+       only when the lower bits are all ones.
+     - serious
+     - A net is reused only where its support (registers, macro outputs
+       and ports by name) matches as well as its values, and half the
+       states give each bus a run of ones from bit 0. Sign-off's
+       equivalence check of the changed layout is the proof.
+     - ``equiv`` of ``flx_top_eco1``, and of its placed database before
+       routing
+   * - 22
+     - Release 1.1: with every released cell do-not-touch, hold repair
+       stopped (RSZ-3009) on the first endpoint, since its buffer goes in
+       front of a released flop. The released top keeps 2.3 ps of hold at
+       FF (``dead_time_setting[3]_reg`` to ``ctl_dead_time[3]_reg``), and
+       the edits and the new sinks take it to -1.4 ps in the repair's view.
+     - serious
+     - Released cells are do-not-touch for slew and setup repair only.
+       Hold is repaired with buffers at 10 ps, and a second round on the
+       extracted wires follows if the routed layout keeps less than 5 ps.
+     - goal ``hold_slack_ns`` of ``flx_top_eco1``
+   * - 23
+     - Release 1.1: the limit of eight new sinks to a clock leaf counted
+       only new sinks, so five leaves went from 8 or 9 sinks to 16 or 17,
+       among them the leaf of the two worst hold endpoints of the top.
+     - serious
+     - A leaf takes new sinks only up to the largest sink count of any
+       leaf of its clock (10 for the ungated ``core_clk``).
+     - ``make clock-report`` on ``flx_top_eco1`` at SS and FF, sign-off
+       ``clocks``
+   * - 24
+     - Release 1.1: the ECO wrote no stitch report, so the scan flush would
+       fail on the changed chain.
+     - minor
+     - The ECO writes the released report with the extended chain's
+       length.
+     - ``make scan-sim-eco1``
+   * - 25
+     - Release 1.1: the counter counted any release pulse, and so relied on
+       ``released`` lasting one ``core_clk`` cycle, which no other logic
+       needs (clearing a full flag twice is harmless).
+     - minor
+     - The counter counts a release of a buffer that is full, in the cycle
+       in which the sequencer clears the flag.
+     - ``check_counters`` of every run (FRAMES less FRAMES_READ equals the
+       full buffers)
+   * - 26
+     - Release 1.1: the sweep could remove an input port's buffer once it
+       drove nothing, and a port source took any single load as its
+       buffer.
+     - minor
+     - The sweep leaves every cell on a port net, and only a buffer is
+       taken as a port's buffer.
+     - sign-off ``electrical`` (every port buffered) on ``flx_top_eco1``
+   * - 27
+     - Release 1.1: the frozen comparison kept placement and the clock tree
+       with no exception and no bound, so the swept cells, the fill placed
+       again and the new sinks would fail it, and the goals that the plan
+       named were missing.
+     - minor
+     - Each exception is listed with its reason, and the cells added,
+       removed and moved and the nets rerouted have bounds derived from the
+       patch's measured cone size.
+     - sign-off ``frozen`` and ``goals`` of ``flx_top_eco1``
 
 The read-modify-write pipeline showed no fault. Forwarding at distances 1
 and 2, the stall at distance 3, the issue-to-write-back count of 4 and the
 worst-case issue rate of one event per two cycles (531 M events/s against
 400 M events/s) were worked cycle by cycle and close. ``+test=hazards`` shows
 each of these cases.
+
+The release 1.1 change was worked through the same way before its first ECO
+run, with a unit testbench of the sequencer, frame reader, clock gate and
+register file on the patched RTL (``tests/eco1``). A CLEAR whose edge meets a
+release in the same cycle, one cycle before or one after, gives FRAMES_READ
+0, 1 and 0 with the buffer freed each time, exactly as FRAMES behaves. A read
+of 0x028 samples all 32 bits at one ``cfg_clk`` edge on a timed path, so it
+cannot be torn. The release pulse never lasted more than one cycle, and a
+stream reset while reading counts the dropped frame once. Reset, read-only
+access, 0x02C, ID and the wrap from 0xFFFFFFFF held. The new registers take
+ungated ``core_clk`` leaves and a ``core_clk`` chain, and the chain's end stays
+where it was. The project's testbench cannot see which of a clear and a
+release wins in one cycle, nor reach the wrap, so both rest on the unit
+testbench (``make eco1-counter``).

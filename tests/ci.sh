@@ -84,6 +84,8 @@ for step in "${steps[@]}"; do
       if make eco1-src > build/ci/eco1_src.log 2>&1; then
         signoff_step function_eco1 signoff/flx_top_eco1.toml --only lock,design,bench -j 8
         status=$?
+        bash tests/eco1/run.sh > build/ci/eco1_counter.log 2>&1 || status=1
+        tail -n 1 build/ci/eco1_counter.log
       else
         tail -n 5 build/ci/eco1_src.log
         echo "the release 1.1 patches do not apply"
