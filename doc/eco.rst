@@ -65,7 +65,9 @@ Method
    clock port, so that no gated leaf is taken. A leaf takes new sinks only up to the largest
    sink count of any leaf of that clock. The new registers join a chain of the same clock as one
    segment, in front of the chain flop nearest to the first of them, in nearest-neighbour order.
-   The chain's end is unchanged, and the stitch report gets the chain's new length.
+   The chain's end is unchanged, and the stitch report gets the chain's new length. Each new
+   register takes the scan enable of its nearest chain flop, at most four new loads to a net,
+   since the enable's buffer tree was sized for its own loads.
 5. New cells start at the centre of the placed cells that they connect to. Repair then runs
    with the released margins (slew and capacitance 10% below the Liberty limits, setup at 0 ps).
    Released cells are marked do-not-touch for it, so they are neither resized nor removed. Hold
@@ -73,11 +75,10 @@ Method
    margin was 3 ps and its fast-corner hold 2.3 ps, so its worst paths gain buffers in front of
    released flops. Only cells that the start database does not hold move in legalization.
 6. Every net whose pins changed, or that touches a new or moved cell, loses its wires and is
-   routed again by incremental global routing and detailed routing. The result is extracted. If
-   hold at the fast corner is under 5 ps or setup is negative, a second round repairs on the
-   extracted wires, legalizes its buffers and routes again.
-7. Fill, the netlist, the extraction and the GDS come from the released final stage and GDS
-   script, unchanged.
+   routed again by incremental global routing and detailed routing. The database is written
+   before any extraction, which would drop the router's patches.
+7. Fill, the netlist, the extraction, the timing reports and the GDS come from the released
+   final stage and GDS script, unchanged.
 
 Checks
 ------

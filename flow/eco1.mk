@@ -1,4 +1,4 @@
-.PHONY: eco1 eco1-src eco1-synth eco1-patch eco1-bench eco1-xcheck eco1-counter
+.PHONY: eco1 eco1-src eco1-synth eco1-patch eco1-bench eco1-xcheck eco1-counter eco1-frozen
 
 # Release 1.1 changes the released top by a functional ECO. The patches apply to copies of rtl/
 # and tb/, the copy is synthesized with the released script, and the changed cones go into 1.0's
@@ -80,3 +80,7 @@ eco1-xcheck: $(ECO1)/src/rtl.done
 # the counter's unit testbench: a clear against a release in one cycle, the wrap, the release pulse
 eco1-counter: $(ECO1)/src/rtl.done
 	RTL_DIR=$(ECO1)/src/rtl BUILD_DIR=build/eco1_counter bash tests/eco1/run.sh
+
+# the frozen comparison's exceptions, from the cells that the ECO sweeps
+eco1-frozen: $(ECO1)/9_eco.odb
+	$(PYTHON) flow/eco1_frozen.py $(ECO1)/reports/eco1_swept.txt signoff/flx_top_eco1.frozen.toml

@@ -137,7 +137,7 @@ while {[llength $pending]} {
   }
 }
 
-set swept 0
+set swept {}
 set changed 1
 while {$changed} {
   set changed 0
@@ -158,7 +158,7 @@ while {$changed} {
     }
     odb::dbInst_destroy $inst
     dict unset candidates $name
-    incr swept
+    lappend swept $name
     set changed 1
   }
 }
@@ -169,7 +169,11 @@ foreach name [dict keys $edited_nets] {
     dict unset edited_nets $name
   }
 }
-puts "eco1: $swept cells of the released cones swept"
+set handle [open $report_dir/eco1_swept.txt w]
+puts $handle [join [lsort $swept] \n]
+close $handle
+puts "eco1: [llength $swept] of the [expr {[llength $swept] + [dict size $candidates]}] cells in the\
+  released cones swept"
 
 # new cells start at the centre of the placed cells that they connect to, a few passes deep
 proc placed {inst} {
@@ -320,7 +324,6 @@ foreach entry $chain_flops {
 }
 set follower $best
 set scan_in_net [[$follower findITerm SI] getNet]
-set scan_enable_net [[$follower findITerm SE] getNet]
 set order {}
 set here [center $follower]
 while {[llength $remaining]} {
@@ -340,13 +343,35 @@ while {[llength $remaining]} {
 set previous $scan_in_net
 foreach inst $order {
   [$inst findITerm SI] connect $previous
-  [$inst findITerm SE] connect $scan_enable_net
   dict set edited_nets [$previous getName] $previous
   set previous [[$inst findITerm QN] getNet]
 }
 [$follower findITerm SI] connect $previous
 dict set edited_nets [$previous getName] $previous
-dict set edited_nets [$scan_enable_net getName] $scan_enable_net
+
+# each new register takes the scan enable of its nearest chain flop, four new loads at most to a
+# net, since the enable's buffer tree was sized for its own loads
+set enable_loads {}
+foreach inst $order {
+  set here [center $inst]
+  set best ""
+  set best_distance 1e18
+  foreach entry $chain_flops {
+    set flop [lindex $entry 0]
+    set net [[$flop findITerm SE] getNet]
+    if {$net eq "NULL" || ([dict exists $enable_loads [$net getName]] && \
+        [dict get $enable_loads [$net getName]] >= 4)} continue
+    set gap [distance $here [center $flop]]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  [$inst findITerm SE] connect $best
+  dict incr enable_loads [$best getName]
+  dict set edited_nets [$best getName] $best
+}
+puts "eco1: scan enables of the new registers on [dict size $enable_loads] nets"
 puts "eco1: [llength $order] registers stitched in front of [$follower getName]"
 
 # the chain's number from the scan port that it ends on, through the buffers of the shift path
@@ -428,89 +453,48 @@ hold_still $released 0
 repair_timing -hold -hold_margin $eco1_hold_margin -max_buffer_percent 10 -skip_size_down \
   -skip_pin_swap -skip_gate_cloning
 
-# only cells that a dictionary does not hold move in legalization
-proc legalize {held} {
-  set block [ord::get_db_block]
-  set status {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $held [$inst getName]]} {
-      dict set status [$inst getName] [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
+# only new cells move in legalization
+set status {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
-  detailed_placement
-  dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-  }
-  check_placement -verbose
 }
-
-proc snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $cells
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
 }
-
-# every net on a new, moved or resized cell, and every net whose pins changed, is routed anew
-proc reroute {before nets} {
-  global report_dir
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq \
-        [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set rerouted 0
-  dict for {name net} $nets {
-    if {[$block findNet $name] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "eco1: $rerouted nets routed anew"
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report_dir/9_eco_drc.rpt -or_seed 7 -verbose 1
-}
-
-legalize $released
+check_placement -verbose
 write_stage 9_eco_placed
 if {[info exists ::env(ECO1_STOP_AFTER_PLACE)]} {
   exit
 }
-reroute $released $edited_nets
-check_antennas -report_file $report_dir/9_eco_antennas.rpt
-extract_routed 9_eco
-report_stage_timing 9_eco_routed
 
-# a second round on the extracted wires if the routed layout keeps less than 5 ps of hold or
-# misses setup; its hold buffers are the only cells that move
-set hold_target 5.0
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$hold < $hold_target || $setup < 0.0} {
-  puts [format "eco1: routed hold %.1f ps, setup %.1f ps; repairing again" $hold $setup]
-  set before [snapshot]
-  global_route -start_incremental
-  hold_still $before 1
-  repair_timing -setup -setup_margin 0
-  hold_still $before 0
-  repair_timing -hold -hold_margin $eco1_hold_margin -max_buffer_percent 10 -skip_size_down \
-    -skip_pin_swap -skip_gate_cloning
-  legalize $before
-  reroute $before {}
-  check_antennas -report_file $report_dir/9_eco_antennas.rpt
-  extract_routed 9_eco
-  report_stage_timing 9_eco_repaired
+# every net on a new, moved or resized cell, and every net whose pins changed, is routed anew
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name] && [lrange [dict get $released $name] 0 1] eq \
+      [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set edited_nets [$net getName] $net
+    }
+  }
 }
+set rerouted 0
+dict for {name net} $edited_nets {
+  if {[$block findNet $name] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco1: $rerouted nets routed anew"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $report_dir/9_eco_drc.rpt -or_seed 7 -verbose 1
+check_antennas -report_file $report_dir/9_eco_antennas.rpt
 
+# written before any extraction, which drops the router's patches
 write_stage 9_eco
-report_electrical 9_eco_routed

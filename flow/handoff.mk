@@ -1,4 +1,4 @@
-.PHONY: handoff views-commit
+.PHONY: handoff handoff-check views-commit
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -13,8 +13,10 @@ TOP_VIEW_INPUTS := build/flx_top/final.odb build/flx_top/final.spef $(KIT_DIR)/k
   $(VIEWS_flx_top) $(LIB_VIEWS_flx_top) flow/handoff_views.tcl flow/common.tcl flow/settings_flx_top.tcl \
   $(call sdc_files,flx_top)
 
-$(HANDOFF_WORK)/flx_top.sha256: FORCE
+handoff-check:
 	$(PYTHON) flow/handoff.py check
+
+$(HANDOFF_WORK)/flx_top.sha256: handoff-check
 	for file in $(TOP_VIEW_INPUTS); do [ -s $$file ] || { echo "missing $$file"; exit 1; }; done
 	$(call content_stamp,$@,$(TOP_VIEW_INPUTS),)
 
@@ -25,8 +27,26 @@ $(TOP_VIEWS) &: $(HANDOFF_WORK)/flx_top.sha256
 	    > $(TOP_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
+# the 1.1 top by the same script, on the ECO's build folder and the same SDC and partition views
+ECO_VIEW_DIR := $(HANDOFF_WORK)/flx_top_eco1
+ECO_VIEWS := $(ECO_VIEW_DIR)/flx_top.lef $(foreach corner,ss tt ff,$(ECO_VIEW_DIR)/flx_top_$(corner).lib)
+ECO_VIEW_INPUTS := $(ECO1)/final.odb $(ECO1)/final.spef $(KIT_DIR)/kit.sha256 \
+  $(VIEWS_flx_top) $(LIB_VIEWS_flx_top) flow/handoff_views.tcl flow/common.tcl flow/settings_flx_top.tcl \
+  $(call sdc_files,flx_top)
+
+$(HANDOFF_WORK)/flx_top_eco1.sha256: handoff-check
+	for file in $(ECO_VIEW_INPUTS); do [ -s $$file ] || { echo "missing $$file"; exit 1; }; done
+	$(call content_stamp,$@,$(ECO_VIEW_INPUTS),)
+
+$(ECO_VIEWS) &: $(HANDOFF_WORK)/flx_top_eco1.sha256
+	mkdir -p $(ECO_VIEW_DIR)
+	for corner in ss tt ff; do \
+	  $(ECO1_ENV) VIEW_DIR=$(ECO_VIEW_DIR) CORNER=$$corner $(OR_RUN) flow/handoff_views.tcl \
+	    > $(ECO_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
 # collected beside the last hand-off, which a failed run leaves in place
-handoff: $(TOP_VIEWS)
+handoff: $(TOP_VIEWS) $(ECO_VIEWS)
 	$(PYTHON) flow/handoff.py collect $(HANDOFF_DIR).new $(HANDOFF_WORK)
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR).new $(HANDOFF_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Collect the hand-off views of both levels from their final databases."""
+"""Collect the hand-off views of both levels and of the 1.1 top from their final databases."""
 
 import argparse
 import hashlib
@@ -10,9 +10,12 @@ import sys
 from pathlib import Path
 
 LEVELS = ("flx_quadrant", "flx_top")
+LAYOUTS = LEVELS + ("flx_top_eco1",)
 CORNERS = ("ss", "tt", "ff")
 PARTITION = "build/flx_quadrant"
 TOP = "build/flx_top"
+ECO = "build/flx_top_eco1"
+FINAL_FILES = ((".gds", "final.gds"), (".v", "final.v"), (".spef", "final.spef"))
 
 SOURCE_COMMAND = re.compile(r"(?<![-\w$])(source|read_sdc)\b")
 SOURCE_LINE = re.compile(r"^\s*(?:source|read_sdc)\s+(.+?)\s*$")
@@ -30,6 +33,14 @@ SDC without its driving cells. The partition's views are those that the top was 
 The SDC files are the constraints of each mode with the level's common file written in place of
 its source line. They still source /opt/signoff/sdc.tcl, the installed sign-off package that
 defines at_mean_arrival, so a reader needs that file or its own at_mean_arrival.
+
+The top of release 1.1 is in flx_top_eco1/. It is a functional ECO made on the final database of
+the 1.0 top and has register map revision 1.1 (FRAMES_READ at 0x028, ID 0x464C5802). Its module,
+GDS cell and Liberty cell are still named flx_top, and its Liberty libraries are flx_top_ss,
+flx_top_tt and flx_top_ff as in 1.0, so a design reads only one of the two tops. It is constrained
+by the same flx_top.func.sdc and flx_top.shift.sdc and built on the same partition views
+(flx_quadrant.lef and its Liberty views) as the 1.0 top, and these files are not repeated in
+flx_top_eco1/. Its SPEF and Liberty views are made by the same final stage and script as 1.0's.
 """
 
 
@@ -87,16 +98,16 @@ def check(levels):
 
     # views from the routed partition, not from its placement
     views_stamp = f"{PARTITION}/views.sha256"
+    lef = f"{PARTITION}/views/flx_quadrant.lef"
     if need(views_stamp) and Path(views_stamp).read_text().splitlines()[-1:] != ["final"]:
         failures.append(f"{views_stamp}: the partition's views were not written from final.odb")
     same(views_stamp, f"{PARTITION}/final.sha256", "partition views not from its final stage")
-    current(f"{PARTITION}/views/flx_quadrant.lef", views_stamp)
+    current(lef, views_stamp)
     for corner in CORNERS:
         current(f"{PARTITION}/views/flx_quadrant_{corner}.lib", views_stamp)
 
     # the top as built on the partition's views and GDS
     if "flx_top" in levels:
-        lef = f"{PARTITION}/views/flx_quadrant.lef"
         same(f"{TOP}/floorplan.sha256", lef, "top floorplan not built on the partition LEF")
         same(f"{TOP}/gds.sha256", lef, "top GDS not merged with the partition LEF")
         same(f"{TOP}/gds.sha256", f"{PARTITION}/final.gds", "top GDS not merged with the partition GDS")
@@ -104,11 +115,24 @@ def check(levels):
             same(f"{TOP}/cts.sha256", f"{PARTITION}/views/flx_quadrant_{corner}.lib",
                  "top timed from the clock tree on with another partition view")
 
+    # the ECO made on the released top's final database, with the same partition views
+    if "flx_top_eco1" in levels:
+        same(f"{ECO}/final.sha256", f"{ECO}/eco.sha256", "ECO final stage not from its ECO stage")
+        same(f"{ECO}/eco.sha256", f"{ECO}/patch.sha256", "ECO stage not from its netlist edits")
+        same(f"{ECO}/patch.sha256", f"{TOP}/final.sha256",
+             "ECO not made on the released top's final database")
+        same(f"{ECO}/eco.sha256", lef, "ECO not made on the partition LEF")
+        same(f"{ECO}/gds.sha256", lef, "ECO GDS not merged with the partition LEF")
+        same(f"{ECO}/gds.sha256", f"{PARTITION}/final.gds", "ECO GDS not merged with the partition GDS")
+        for corner in CORNERS:
+            same(f"{ECO}/eco.sha256", f"{PARTITION}/views/flx_quadrant_{corner}.lib",
+                 "ECO timed with another partition view")
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         sys.exit(f"handoff: {len(failures)} of the final files do not belong together")
-    print(f"PASS final files of {' and '.join(levels)} and the partition views belong together")
+    print(f"PASS final files of {', '.join(levels)} and the partition views belong together")
 
 
 def source_file(path):
@@ -177,6 +201,19 @@ def partition_views(folder):
     return made
 
 
+def top_views(folder, views, database):
+    """A top's LEF as written, and its Liberty views under a generator comment."""
+    made = []
+    shutil.copyfile(source_file(views / "flx_top.lef"), folder / "flx_top.lef")
+    made.append(("flx_top.lef", str(views / "flx_top.lef")))
+    for corner in CORNERS:
+        name = f"flx_top_{corner}.lib"
+        with_header(views / name, folder / name,
+                    liberty_header("handoff", "flow/handoff_views.tcl", f"{database}/final.odb"))
+        made.append((name, str(views / name)))
+    return made
+
+
 def collect(folder, work):
     folder = Path(folder)
     if folder.exists():
@@ -185,20 +222,22 @@ def collect(folder, work):
     made = []
 
     for level in LEVELS:
-        for suffix, name in ((".gds", "final.gds"), (".v", "final.v"), (".spef", "final.spef")):
+        for suffix, name in FINAL_FILES:
             shutil.copyfile(source_file(f"build/{level}/{name}"), folder / f"{level}{suffix}")
             made.append((f"{level}{suffix}", f"build/{level}/{name}"))
 
     made += partition_views(folder)
 
-    top_views = Path(work) / "flx_top"
-    shutil.copyfile(source_file(top_views / "flx_top.lef"), folder / "flx_top.lef")
-    made.append(("flx_top.lef", str(top_views / "flx_top.lef")))
-    for corner in CORNERS:
-        name = f"flx_top_{corner}.lib"
-        with_header(top_views / name, folder / name,
-                    liberty_header("handoff", "flow/handoff_views.tcl", f"{TOP}/final.odb"))
-        made.append((name, str(top_views / name)))
+    made += top_views(folder, Path(work) / "flx_top", TOP)
+
+    # the 1.1 top under the released file names, in a folder of its own
+    eco = Path("flx_top_eco1")
+    (folder / eco).mkdir()
+    for suffix, name in FINAL_FILES:
+        shutil.copyfile(source_file(f"{ECO}/{name}"), folder / eco / f"flx_top{suffix}")
+        made.append((str(eco / f"flx_top{suffix}"), f"{ECO}/{name}"))
+    eco_views = top_views(folder / eco, Path(work) / "flx_top_eco1", ECO)
+    made += [(str(eco / name), source) for name, source in eco_views]
 
     external = set()
     for level in LEVELS:
@@ -249,11 +288,11 @@ def main():
     views_parser = commands.add_parser("views")
     views_parser.add_argument("folder")
     arguments = parser.parse_args()
-    if arguments.command == "check" and not set(arguments.levels) <= set(LEVELS):
-        parser.error(f"levels are {' '.join(LEVELS)}")
+    if arguments.command == "check" and not set(arguments.levels) <= set(LAYOUTS):
+        parser.error(f"layouts are {' '.join(LAYOUTS)}")
 
     if arguments.command == "check":
-        check(arguments.levels or LEVELS)
+        check(arguments.levels or LAYOUTS)
     elif arguments.command == "collect":
         collect(arguments.folder, arguments.work)
     else:

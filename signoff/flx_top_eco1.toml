@@ -1,4 +1,5 @@
-include = ["signoff/flx_top.limits.toml", "signoff/flx_top.power.toml", "signoff/flx_top.common.toml"]
+include = ["signoff/flx_top.limits.toml", "signoff/flx_top.power.toml", "signoff/flx_top.common.toml",
+  "signoff/flx_top_eco1.frozen.toml"]
 design = "designs/flx_top_eco1.json"
 
 [files]
@@ -12,7 +13,26 @@ files = ["build/flx_top_eco1/src/tb/flx_stream_checker.sv", "build/flx_top_eco1/
 plusargs = ["+test=reset_sweep", "+test=reset_start +seed=14 +verilator+rand+reset+2 +verilator+seed+14"]
 timescale = "1ns/1ps"
 
-# the released top, changed by the patch's cones only
-[frozen]
-start = "build/flx_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# bounds of the change, from the patch's cone as measured (runs/eco1.rst): 587 patch cells and up
+# to 10% more in repair buffers, 177 swept cells of the released cones with 10% to spare, no
+# released cell moved or resized
+[[goal]]
+figure = "cells_added"
+max = 646
+
+[[goal]]
+figure = "cells_removed"
+max = 195
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the top keeps 5 ps of hold at every corner (2.3 ps at FF in release 1.0)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
