@@ -293,6 +293,7 @@ targets:
 signoff:
 	$(MAKE) layout-all
 	$(MAKE) eco1
+	$(MAKE) eco1-frozen
 	$(MAKE) power-sources
 	status=0; \
 	signoff run signoff/flx_quadrant.toml -j $(THREADS) > build/signoff_flx_quadrant.log 2>&1 || status=1; \
