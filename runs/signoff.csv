@@ -30,3 +30,19 @@ flx_top,setup_slack_ns,0.163806
 flx_top,synth_cells,7526
 flx_top,timed_endpoints,6594
 flx_top,wire_length_um,129667
+flx_top_eco1,bench_convert_cycles,1040
+flx_top_eco1,bench_lanes,1
+flx_top_eco1,cell_area_um2,1189
+flx_top_eco1,convert_latency_cycles,16
+flx_top_eco1,core_area_um2,47994.5
+flx_top_eco1,die_area_um2,48982
+flx_top_eco1,excepted_endpoints,348
+flx_top_eco1,exceptions,18
+flx_top_eco1,hold_slack_ns,0.008166
+flx_top_eco1,max_delays_ns,8.1
+flx_top_eco1,period_ns,0.941
+flx_top_eco1,power_mw,140.872
+flx_top_eco1,setup_slack_ns,0.152955
+flx_top_eco1,synth_cells,7726
+flx_top_eco1,timed_endpoints,6722
+flx_top_eco1,wire_length_um,136139

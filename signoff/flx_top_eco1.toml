@@ -15,7 +15,8 @@ timescale = "1ns/1ps"
 
 # bounds of the change, from the patch's cone as measured (runs/eco1.rst): 587 patch cells and up
 # to 10% more in repair buffers, 177 swept cells of the released cones with 10% to spare, no
-# released cell moved or resized
+# released cell moved or resized, 969 nets routed anew and up to 40% more that the router moves
+# as neighbours
 [[goal]]
 figure = "cells_added"
 max = 646
@@ -31,6 +32,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1390
 
 # the top keeps 5 ps of hold at every corner (2.3 ps at FF in release 1.0)
 [[goal]]
