@@ -60,9 +60,18 @@ from the final databases of the release run named in the release notes.
      - Parasitics of the partition.
    * - ``flx_quadrant.func.sdc``, ``flx_quadrant.shift.sdc``
      - Constraints of the partition in functional and scan shift mode.
+   * - ``flx_top_eco1/``
+     - The release 1.1 top (register map revision 1.1): ``flx_top.gds``,
+       ``flx_top.lef``, the three Liberty views, ``flx_top.v`` and
+       ``flx_top.spef``, under the same cell name as release 1.0's. It uses
+       the same SDC files and partition views, which are not repeated.
    * - ``manifest.txt``
      - Commit and working-tree state, and the size, SHA-256 and source of
        each file.
+
+A design integrates one of the two tops. The 1.1 top has the same outline,
+pins, pin order, clocks and partitions as the 1.0 top, and its LEF is the same
+file; its Liberty differs only in timing.
 
 Each level has one SPEF. It is extracted once from the final database with
 the kit's single OpenRCX rule set (``rcx_patterns.rules``), so it serves the

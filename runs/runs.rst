@@ -177,6 +177,28 @@ extract afresh and are recorded in ``signoff.csv``.
      - +2.3
      - 0
      - 0
+   * - e1, ECO of t9 to register map 1.1
+     - flx_top
+     - final, extracted
+     - 13,200
+     - 1,314
+     - 13.8%
+     - +149.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+   * - e2, e1 written before extraction, scan enables spread
+     - flx_top
+     - final, extracted
+     - 13,200
+     - 1,314
+     - 13.8%
+     - +153.0
+     - 0
+     - +9.9
+     - 0
+     - 0
 
 ``make ci`` ran from fresh clones at commits 0240ddc and ac4ad6c with an empty home folder (through
 ``.ci/run``) and ended ``ci: 8 passed, 0 failed`` each time, as it had at 80e5013, in about 15 minutes on
@@ -193,6 +215,10 @@ made on the way from commit c1883b7 to e7ea083 with 8 threads (``make gds``). Re
 size and lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_, `partition clock
 tree <partition_clock_tree.rst>`_, `first routed partition <first_route.rst>`_, `top clock trunk
 <top_clock_tree.rst>`_, `sign-off runs <signoff_runs.rst>`_.
+
+Runs e1 and e2 changed t9's final database into release 1.1's top by ``make eco1`` at 8 threads;
+e1 lost the router's patches and overloaded a scan-enable net, and e2 is the release 1.1 layout
+(`ECO record <eco1.rst>`_, `worst paths <worst_paths.rst>`_).
 
 Runs q13, t8 and t9 were made with 8 threads (``make gds``) on the way to commit 8274a64, whose
 flow they ran: q13 and t9 from exactly its files, t8 before the cfg chain's ceiling. Records of the
