@@ -68,7 +68,7 @@ $(ECO1)/routed.png: $(ECO1)/final.odb flow/picture.py
 eco1-src: $(ECO1)/src/rtl.done $(ECO1)/src/tb.done
 eco1-synth: $(ECO1)/1_synth.v
 eco1-patch: $(ECO1)/patch.tcl
-eco1: $(ECO1)/final.gds $(ECO1)/routed.png
+eco1: $(ECO1)/final.gds $(ECO1)/routed.png $(ECO1)/src/tb.done
 
 # the patched bench and four-state check, on the patched copy
 eco1-bench: eco1-src
