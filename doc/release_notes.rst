@@ -127,3 +127,130 @@ Release commit
 Release 1.0 is the commit that adds these notes; the README names it. It differs from 8274a64,
 whose flow built the layout, only in documents, run records, ``runs/signoff.csv``, the hand-off
 rules and the partition's committed views, none of which the layout stages read.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the FRAMES_READ register at 0x028 and moves ID to 0x464C5802, whose low byte is
+the register map's revision (``doc/interface.rst``). Nothing else changes: no port, clock,
+partition or other register. The change is a functional ECO of release 1.0's top, so that the 1.0
+RTL and flow stay as they are and ``make`` still rebuilds the 1.0 databases exactly. The layout is
+``flx_top_eco1``, whose cell is still ``flx_top``, with the released ``flx_quadrant`` in all four
+placements.
+
+What changed
+~~~~~~~~~~~~
+
+- ``eco/flx_top_eco1.rtl.patch``: the counter in ``flx_sequencer`` (one count for each full
+  buffer that the frame reader frees, cleared by CLEAR bit 4 with FRAMES, OVERRUNS and
+  STROBE_ERRORS, the clear winning over a release in the same cycle), its read at 0x028 in
+  ``flx_axil_regs``, and the new ID.
+- ``eco/flx_top_eco1.tb.patch``: the testbench checks FRAMES_READ against the frames taken at the
+  stream port in every run, its clear, reset value, read-only access, 0x02C and the new ID. The
+  counter's unit testbench (``tests/eco1``) checks a clear against a release in one cycle and the
+  wrap at 2^32, which the ports cannot show.
+- ``make eco1``: the patched RTL is synthesized with the released script, ``flow/eco_cones.py``
+  finds the 33 changed register inputs and the 32 new registers and writes their cones as netlist
+  edits, and ``flow/eco1_flx_top.tcl`` applies them to 1.0's final database of the top, sweeps 177
+  released gates, stitches the new scan flops into a ``core_clk`` chain, hangs them on the nearest
+  ungated ``core_clk`` leaves, repairs hold at 10 ps with buffers only, legalizes the new cells
+  with every released cell locked and routes 969 nets again. The released final stage and GDS
+  script finish it. ``doc/eco.rst`` describes the method and ``runs/eco1.rst`` the runs.
+- ``signoff/flx_top_eco1.toml`` includes the locked limits of ``flx_top``. Its frozen comparison
+  holds the ports, pins, pin order, outline, placement and clock tree of 1.0's final database, and
+  its goals bound the change and keep 5 ps of hold at the top.
+
+Layout and figures
+~~~~~~~~~~~~~~~~~~
+
+The layout of the 1.1 top is run e2, made by ``make eco1`` at 8 threads from the files of commit
+a322d88 on the databases of runs q13 and t9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.0 top (run t9)
+     - release 1.1 top (run e2)
+   * - sign-off (``signoff run --record``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup, SS
+     - +163.8 ps
+     - +153.0 ps
+   * - hold, FF
+     - +2.3 ps
+     - +8.2 ps
+   * - cells added, removed, moved, resized
+     -
+     - 616, 177, 0, 0
+   * - nets rerouted
+     -
+     - 1,260
+   * - static drop, VDD / VSS
+     - 0.87% / 1.00%
+     - 0.87% / 1.00%
+   * - core_clk over every core flop of both levels
+     - 337.6 to 366.8 ps, skew 29.2 ps
+     - 337.9 to 370.0 ps, skew 32.1 ps
+   * - power, workload
+     - 140.8 mW
+     - 140.9 mW
+
+``make signoff`` ran from a fresh clone of commit 38dbfce with ``build/`` a new folder; before its
+sign-off runs, the run records and sign-off files of commit 15f6e2b (among them ``runs/signoff.csv``
+with run e2's figures) were pulled into the clone, and no layout stage reads them. It rebuilt the
+partition, the 1.0 top and the ECO from the committed files, byte-equal to runs q13, t9 and e2 (the
+GDS files equal by content, the SPEF files but for their date). ``flx_quadrant`` and ``flx_top``
+gave SIGNOFF PASS, 30 checks each, and every own check of both tops passed but the 1.1 top's
+combined drop. The ``flx_top_eco1`` run failed the nine checks that run the bench, because
+``make eco1`` did not write the patched bench copy, and the combined drop had no ``ir`` of that run
+to read. Commit 49497bf makes ``make eco1`` write it. In the same clone at that commit, ``make
+eco1`` wrote only the bench copy, and the ``flx_top_eco1`` sign-off run was repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run in the fresh clone
+     - Verdict
+   * - ``signoff run signoff/flx_quadrant.toml`` (``make signoff``)
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top.toml`` (``make signoff``)
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top_eco1.toml``, repeated after 49497bf
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_quadrant.toml --release``
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top_eco1.toml --release``
+     - SIGNOFF PASS, 31 checks
+   * - own checks on both tops (scan flush, flat timing, clock report at SS and FF, layout
+       targets, four-state check of both RTL sets)
+     - pass
+   * - combined drop of the 1.1 top, from the repeated run
+     - pass, 1.29% VDD and 1.30% VSS
+
+``make handoff`` collects the 1.1 top into ``build/handoff/flx_top_eco1/``, under the cell name
+``flx_top``. Its LEF is the 1.0 top's, byte for byte.
+
+Open items
+~~~~~~~~~~
+
+- FRAMES_READ counts a frame that a stream reset drops while it is read, since that frame frees
+  its buffer, and no counter shows frames lost to a stream reset.
+- The top-level testbench cannot see the order of a clear and a release in one cycle, nor reach
+  the wrap; only the counter's unit testbench checks them.
+- The ECO rebuilt the whole read-data cones from the patched synthesis (555 gates) where a term in
+  front of the changed registers would have served with about 100 cells.
+- The open items of release 1.0 stand, except the top's hold margin, now 8.2 ps at FF.
+
+Release 1.1 commit
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is the commit that adds this section; the README names it. The layout of run e2 was
+built by the flow of commit a322d88, and ``make signoff`` from a fresh clone of 38dbfce, whose
+flow is the same, rebuilt it byte for byte. Commit 49497bf differs from that flow only in writing
+the patched bench copy in ``make eco1``. Later
+commits change documents and run records only. Release 1.0 stays the commit ebccb0d and its layout
+``flx_top``, which ``make`` still rebuilds.

@@ -1,6 +1,41 @@
 Full sign-off runs
 ==================
 
+Release 1.1
+-----------
+
+Run e2, the ECO of run t9 that carries register map 1.1, was judged in full by ``signoff run
+signoff/flx_top_eco1.toml --record``, with the released partition (run q13) as its macro. It gives
+``SIGNOFF PASS`` with 30 checks passed (``antenna``, ``rebuilt``, ``faults`` and ``record`` not
+applicable); the verdict lines are in ``signoff_flx_top_eco1.txt`` and the main figures in
+``signoff.csv``. Its ``frozen`` check holds ports, pins, pin order, outline, placement and the
+clock tree to run t9's final database, with the 177 swept cells and the 32 new registers listed
+as exceptions, and its goals bound the change (``eco1.rst``). Setup is +153.0 ps at SS and hold
++8.2 ps at FF, against +163.8 ps and +2.3 ps on run t9; the worst paths are in
+``worst_paths.rst``.
+
+``make signoff`` from a fresh clone of commit 38dbfce (run records and sign-off files of 15f6e2b
+pulled in before its sign-off runs) rebuilt runs q13, t9 and e2 byte for byte, GDS by content and
+SPEF but for its date. Its verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS flx_quadrant: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS flx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL flx_top_eco1 (not signed off): 22 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record; not applicable: antenna, rebuilt, faults
+
+Every failed check of the third run names the missing patched bench (``there is no file
+build/flx_top_eco1/src/tb/flx_stream_checker.sv``): ``make eco1`` wrote the patched RTL copy but
+not the bench copy, which only ``make eco1-bench`` had made in the working build. Commit 49497bf
+makes ``make eco1`` write both. After it, in the same clone, ``make eco1`` wrote only the bench
+copy and the run was repeated:
+
+.. code-block:: text
+
+   SIGNOFF PASS flx_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS flx_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults   (--release)
+   SIGNOFF PASS flx_quadrant: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
+
 Closure runs
 ------------
 
@@ -42,7 +77,8 @@ and ``signoff_flx_top.txt`` and the main figures in ``signoff.csv``. Both give `
      - 48,982 um2 (49,000)
 
 The top's hold margin at FF (+2.3 ps) rests on the repair stage's margin of 3 ps at the top; it was
-+6.4 ps on run t7.
++6.4 ps on run t7. The worst setup and hold paths of both runs, with the lines of each path that
+set it, are in ``worst_paths.rst``.
 
 ``make signoff`` then ran from a fresh clone of commit 8274a64 with ``build/`` a new folder. Before
 its sign-off runs started, ``runs/signoff.csv`` of commit 8c151de was pulled into the clone; no layout

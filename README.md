@@ -13,11 +13,20 @@ in ASAP7 with the project's own Yosys and OpenROAD scripts, at `core_clk` 1062.5
 
 The design is **signed off** and released as release 1.0 (commit ebccb0d, notes in
 `doc/release_notes.rst`). Both levels give SIGNOFF PASS in their full sign-off runs, with
-`signoff/pending` empty, and every own check of the layout passes. The figures below are from runs
-q13 (partition) and t9 (top), made from the files of commit 8274a64 and judged by `signoff run
+`signoff/pending` empty, and every own check of the layout passes. The 1.0 figures below are from
+runs q13 (partition) and t9 (top), made from the files of commit 8274a64 and judged by `signoff run
 --record`. `make signoff` from a fresh clone of 8274a64, in a new build folder, rebuilt both levels
 byte for byte (GDS time stamps aside) and ended with SIGNOFF PASS at both levels (30 checks each) and
-every own check passing. The RTL is frozen at commit c528aa4.
+every own check passing. The RTL of `rtl/` is release 1.0's, frozen at commit c528aa4.
+
+Release 1.1 adds the FRAMES_READ register (0x028) and moves ID to 0x464C5802 (register map
+revision 1.1, `doc/interface.rst`). It is a functional ECO of the released top: the RTL and bench
+changes are patches in `eco/` that the build applies to copies of `rtl/` and `tb/`, and
+`flow/eco1_flx_top.tcl` changes 1.0's final database of `flx_top` into the layout `flx_top_eco1`
+(method in `doc/eco.rst`). The partitions keep the released `flx_quadrant`. Run e2 (`make eco1`
+from the files of commit a322d88) gives SIGNOFF PASS under `signoff run --record` (30 checks,
+`runs/eco1.rst`), with 616 cells added, 177 removed, none moved and 1,260 nets rerouted, hold at
+FF +8.2 ps (1.0: +2.3 ps) and setup +153.0 ps (1.0: +163.8 ps). `make signoff` from a fresh clone rebuilt 1.0 and the ECO byte for byte and judged all three layouts; release 1.1's release runs are under Status below.
 
 ## Status
 
@@ -36,51 +45,76 @@ every own check passing. The RTL is frozen at commit c528aa4.
 | Hand-off views (`make handoff`) | written; partition LEF and Liberty committed under `views/` |
 | Surviving lane mutants (`make lane-mutants`, outside CI) | open: four proofs undecided at 20 minutes |
 | Release 1.0 (`signoff run --release`) | SIGNOFF PASS at both levels, 30 checks each; see `doc/release_notes.rst` |
+| Register map 1.1: RTL and bench patches (`eco/`) | written; patched bench 14 of 14 runs (all 14 fail on the 1.0 RTL), counter unit testbench (`make eco1-counter`), four-state check and the sign-off tool's `design` and `bench` checks pass, in CI |
+| Review of the change and the ECO method | done before the first ECO run; rows 21 to 27 of `doc/design_review.rst` |
+| ECO of the released top (`make eco1`, layout `flx_top_eco1`) | run e2: SIGNOFF PASS under `signoff run --record`, 30 checks; every own check passes (`runs/eco1.rst`) |
+| Worst paths and clock structure of the signed-off runs | `runs/worst_paths.rst` (q13, t9, e2); `runs/flx_top_clock_structure.png`, `runs/flx_top_eco1_clock_structure.png` |
+| `make signoff` from a clean checkout, with the ECO | fresh clone of 38dbfce (runs and sign-off files of 15f6e2b pulled in before its sign-off runs; no layout stage reads them), `build/` a new folder: both levels and the ECO rebuilt byte-equal to runs q13, t9 and e2 (GDS time stamps and the SPEF date aside); SIGNOFF PASS for `flx_quadrant` and `flx_top` (30 checks each); `flx_top_eco1` failed the nine checks that run the bench, since `make eco1` did not write the patched bench copy (fixed in 49497bf); every own check on both tops passed but the 1.1 combined drop, which needs that run's `ir`; after the fix, in the same clone, `make eco1` wrote only the bench copy and the `flx_top_eco1` sign-off run was repeated: SIGNOFF PASS, 31 checks, and the combined drop of the 1.1 top passed (1.29% VDD, 1.30% VSS) |
+| Release 1.1 (`signoff run --release` on `flx_quadrant` and `flx_top_eco1`) | in the fresh clone: `flx_quadrant` SIGNOFF PASS, 30 checks; `flx_top_eco1` SIGNOFF PASS, 31 checks; see `doc/release_notes.rst` |
 
 ## Targets and measured results
 
-Layout figures are from runs q13 and t9 (`make gds` at 8 threads from the files of commit 8274a64)
+The 1.0 figures are from runs q13 and t9 (`make gds` at 8 threads from the files of commit 8274a64)
 and from the full sign-off run of each level on that layout (`signoff run --record`, recorded in
-`runs/signoff.csv`); the own checks ran on the same final databases. Timing is with extracted
-parasitics, 5% derates and 10% on the SRAMs (whose views are typical only, so SRAM-related figures
-are estimates). The run records are in `runs/`.
+`runs/signoff.csv`). The 1.1 figures are from run e2 (`make eco1` from the files of commit
+a322d88) and its full sign-off run (`signoff run --record`); the partition is the same in both.
+The own checks ran on the same final databases. Timing is with extracted parasitics, 5% derates
+and 10% on the SRAMs (whose views are typical only, so SRAM-related figures are estimates). The run
+records are in `runs/`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core_clk period, setup | 941 ps | partition +32.7 ps, top +163.8 ps (SS) | sign-off `slack` |
-| Hold, SS, TT and FF | 8 ps uncertainty | partition +10.7 ps (FF), top +2.3 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | no negative slack | pass: func +62.4 / +24.3 ps at SS, +319.7 / +2.3 ps at FF; shift +405.0 / +24.3 ps at SS, +527.0 / +2.3 ps at FF (setup / hold); partition paths at FF +14.1 ps | `make flat-timing` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `runs/signoff_flx_quadrant.txt` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `runs/signoff_flx_top.txt` |
-| core_clk port to the four partition pins | within 20 ps | 206.7 to 213.6 ps, spread 6.9 ps (FF: 121.3 to 125.8 ps, 4.5 ps) | `make clock-report`, `runs/clock_report_flx_top.txt` |
-| Partition pin to its flops | 300 ps, skew 80 ps | 130.9 to 153.2 ps, skew 22.3 ps | `make clock-report` |
-| core_clk port to any flop, both levels | 595 ps, skew 100 ps | 337.6 to 366.8 ps, skew 29.2 ps (FF: 194.1 to 217.9 ps, 23.8 ps) | `make clock-report` |
-| cfg_clk port to its flops | 350 ps, skew 80 ps | 305.8 to 311.1 ps, skew 5.3 ps (FF: 158.2 to 164.3 ps) | `make clock-report` |
-| evt_clk_n, evt_clk_s, out_clk | 350 ps, skew 80 ps | 270.4 / 265.1 / 182.1 ps, skew 8.1 / 8.3 / 15.0 ps | `make clock-report` |
-| Gate enables (four partitions, frame buffer) | setup met, no exception | +483.3 to +554.1 ps (FF: +687.8 to +729.4 ps) | `make clock-report` |
-| Clock slew, every tree pin at TT | 60 ps | partition 32.4 ps, top 24.3 ps | sign-off `clocks` |
-| Slew and capacitance, SS | 320 ps, Liberty | partition 275.6 ps, top 268.8 ps; 11.7 / 11.6 fF of 23.0 fF | sign-off `electrical` |
-| A buffer at every switching port | every port | 0 ports without one (300 port buffers at the top) | sign-off `electrical` |
-| Static drop, partition | 1% | VDD 0.42% (2.93 mV), VSS 0.30% | sign-off `ir` |
-| Static drop, top | 2% | VDD 0.87% (6.12 mV), VSS 1.00% (7.00 mV) | sign-off `ir` |
-| Static drop, both levels | 3% | VDD 1.29% (9.05 mV), VSS 1.30% (9.10 mV) | `make ir-combined` |
-| Outline goals | partition 8,211 um2, top 49,000 um2 | 8,210.5 um2 (90.50 x 90.72 um), 48,982 um2 (245.01 x 199.92 um) | sign-off `goals` |
-| Partition utilization | 56% at placement | 55.6% placed, 57.6% with tree and repair | runs q4, q13 |
-| Channels between partitions | at most 12 um | 11.98 um | `make layout-targets` |
-| SLVT share | at most 28% | 0.57% (partition), 0.14% (top) | `make layout-targets` |
-| Scan shift, every chain | flush through | 24 of 24 chains, 12,117 flops, full chip | `make scan-sim LEVEL=flx_top` |
-| Power (workload) | reported | partition 27.4 mW, top 140.8 mW with the four partitions | sign-off `power` |
-| Conversion | 1024/LANES + 48 = 1072 cycles | 1040 | bench `FIGURE convert_cycles` |
-| Coverage | 90% of lines and branches | 100% and 100%, both levels | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | partition 28 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` |
-| Cells | partition 22,000, top 12,000 planned | partition 22,137 mapped, 23,587 routed; top 12,761 routed | sign-off `size`, flow |
+| Target | Limit | Release 1.0 | Release 1.1 top (run e2) | Source |
+|---|---|---|---|---|
+| core_clk period, setup | 941 ps | partition +32.7 ps, top +163.8 ps (SS) | +153.0 ps (SS) | sign-off `slack` |
+| Hold, SS, TT and FF | 8 ps uncertainty; 1.1: 5 ps kept at the top | partition +10.7 ps (FF), top +2.3 ps (FF) | +8.2 ps (FF), +34.2 ps (SS) | sign-off `slack`, `goals` |
+| Flat timing across both levels | no negative slack | pass: func +62.4 / +24.3 ps at SS, +319.7 / +2.3 ps at FF; shift +405.0 / +24.3 ps at SS, +527.0 / +2.3 ps at FF (setup / hold) | pass: func +62.4 / +34.2 ps at SS, +323.6 / +8.2 ps at FF; shift +401.7 / +34.2 ps at SS, +525.0 / +8.2 ps at FF | `make flat-timing` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks each level | **SIGNOFF PASS**, 30 checks (`frozen` and goals included) | `runs/signoff_*.txt` |
+| ECO extent | bounds from the patch's cone | | 616 cells added (at most 646), 177 removed (195), 0 moved, 0 resized, 1,260 nets rerouted (1,390) | sign-off `frozen`, `goals` |
+| core_clk port to the four partition pins | within 20 ps | 206.7 to 213.6 ps, spread 6.9 ps (FF: 121.3 to 125.8 ps) | 207.3 to 214.2 ps, spread 7.0 ps (FF: 122.2 to 126.7 ps) | `make clock-report` |
+| Partition pin to its flops | 300 ps, skew 80 ps | 130.9 to 153.2 ps, skew 22.3 ps | same partition | `make clock-report` |
+| core_clk port to any flop, both levels | 595 ps, skew 100 ps | 337.6 to 366.8 ps, skew 29.2 ps (FF: 194.1 to 217.9 ps, 23.8 ps) | 337.9 to 370.0 ps, skew 32.1 ps (FF: 195.3 to 218.8 ps, 23.5 ps) | `make clock-report` |
+| cfg_clk port to its flops | 350 ps, skew 80 ps | 305.8 to 311.1 ps, skew 5.3 ps | 306.0 to 311.5 ps, skew 5.5 ps | `make clock-report` |
+| evt_clk_n, evt_clk_s, out_clk | 350 ps, skew 80 ps | 270.4 / 265.1 / 182.1 ps, skew 8.1 / 8.3 / 15.0 ps | 267.7 / 263.2 / 182.3 ps, skew 8.1 / 8.4 / 15.1 ps | `make clock-report` |
+| Gate enables (four partitions, frame buffer) | setup met, no exception | +483.3 to +554.1 ps | +481.4 to +541.5 ps | `make clock-report` |
+| Clock slew, every tree pin at TT | 60 ps | partition 32.4 ps, top 24.3 ps | 28.3 ps (`frames_read[6]_reg`) | sign-off `clocks` |
+| Slew and capacitance, SS | 320 ps, Liberty | partition 275.6 ps, top 268.8 ps; 11.7 / 11.6 fF of 23.0 fF | 282.0 ps; 11.6 fF | sign-off `electrical` |
+| A buffer at every switching port | every port | 0 ports without one (300 port buffers at the top) | 0 ports without one | sign-off `electrical` |
+| Static drop, partition | 1% | VDD 0.42% (2.93 mV), VSS 0.30% | same partition | sign-off `ir` |
+| Static drop, top | 2% | VDD 0.87% (6.12 mV), VSS 1.00% (7.00 mV) | VDD 0.87%, VSS 1.00% | sign-off `ir` |
+| Static drop, both levels | 3% | VDD 1.29% (9.05 mV), VSS 1.30% (9.10 mV) | VDD 1.29%, VSS 1.30% | `make ir-combined` |
+| Outline goals | partition 8,211 um2, top 49,000 um2 | 8,210.5 um2 (90.50 x 90.72 um), 48,982 um2 (245.01 x 199.92 um) | 48,982 um2, outline frozen | sign-off `goals`, `frozen` |
+| Partition utilization | 56% at placement | 55.6% placed, 57.6% with tree and repair | same partition | runs q4, q13 |
+| Channels between partitions | at most 12 um | 11.98 um | 11.98 um | `make layout-targets` |
+| SLVT share | at most 28% | 0.57% (partition), 0.14% (top) | 0.13% | `make layout-targets` |
+| Scan shift, every chain | flush through | 24 of 24 chains, 12,117 flops, full chip | 24 of 24 chains, 12,149 flops | `make scan-sim`, `make scan-sim-eco1` |
+| Power (workload) | reported | partition 27.4 mW, top 140.8 mW with the four partitions | 140.9 mW | sign-off `power` |
+| Conversion | 1024/LANES + 48 = 1072 cycles | 1040 | 1040 | bench `FIGURE convert_cycles` |
+| Coverage | 90% of lines and branches | 100% and 100%, both levels | 100% and 100% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | partition 28 of 30, 20 of 20; top 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Cells | partition 22,000, top 12,000 planned | partition 22,137 mapped, 23,587 routed; top 12,761 routed | 13,200 routed | sign-off `size`, flow |
 
 ## Known weaknesses
 
 Nothing stands in `signoff/pending`. These are the weaknesses that remain:
 
-- The top's hold margin at FF is +2.3 ps (`dead_time_setting[3]_reg` to `ctl_dead_time[3]_reg`),
-  from a repair margin of 3 ps at the top on the routed database; it was +6.4 ps on run t7.
+- `make signoff` from a clean checkout was not run end to end at 49497bf: the clean run at 38dbfce
+  rebuilt every layout but judged `flx_top_eco1` without the patched bench copy, and only that
+  sign-off run and the combined drop were repeated after the fix, in the same clone.
+- Release 1.0's top keeps +2.3 ps of hold at FF (`dead_time_setting[3]_reg` to
+  `ctl_dead_time[3]_reg`), from a repair margin of 3 ps at the top; release 1.1's ECO repaired
+  hold at 10 ps and keeps +8.2 ps.
+- FRAMES_READ counts one for each buffer release, so a frame that a stream reset drops while it
+  is read is counted too, and no counter shows frames lost to a stream reset
+  (`doc/interface.rst`).
+- The top-level testbench cannot see which of a clear and a release wins in one cycle, nor reach
+  the counter's wrap; a mutant in which the release wins passes all its runs. The counter's unit
+  testbench (`tests/eco1`, with hierarchical forces) catches it and checks the wrap.
+- The ECO copies the patched netlist's whole read-data cones (555 new gates, 177 released gates
+  swept), where a term in front of the 33 changed registers would have served with about 100
+  cells. The detailed router moved 291 neighbouring nets beyond the 969 that the ECO routed anew.
+- `flow/eco_cones.py` matches nets by support and by values over 65,536 states, which is
+  evidence only; sign-off's `equiv` of the ECO layout against the patched synthesis is the proof.
+- The gate-enable flops of `u_gate_q1` and `u_gate_q3` stand 31 and 35 um from their gates, where
+  the specification places them beside the gate; their paths keep over 480 ps of slack.
 - The trunk's rule of double width and spacing applies on M6 and M7 only, and the router takes the
   trunk on M4 and M5 at their default width: OpenROAD's global router has no layer range for one
   net, and the rule on M4 and M5 broke their rectangle-only rule
@@ -122,18 +156,24 @@ make ci                          # the landing checks (the test command)
 make layout-all                  # both levels to GDS: the partition, its views, then the top
 make gds LEVEL=flx_quadrant      # one level; stages: synth floorplan pdn gpl place cts grt route eco final gds
 make views                       # partition LEF and Liberty (SS, TT, FF), one corner a session
-make signoff                     # layout-all, the full sign-off run of both levels and the own checks
+make signoff                     # layout-all, the ECO, the full sign-off runs and the own checks of all three layouts
+make eco1                        # release 1.1: patches applied, synthesis, ECO of 1.0's top, final stage, GDS
+make eco1-bench eco1-counter     # the patched bench, and the counter's unit testbench
+make scan-sim-eco1               # scan flush through every chain of the 1.1 top
+make clock-picture LEVEL=flx_top # clock structure of a top (TARGETS_BUILD=build/flx_top_eco1 for 1.1)
 make scan-sim LEVEL=flx_top      # scan flush through every chain of the final layout
 make flat-timing                 # both levels flat in sta, from the two full sign-off runs
 make targets                     # clock report at SS and FF, SLVT share, utilization, channels, combined drop
-make handoff                     # hand-off files of both levels into build/handoff/, with a manifest
+make handoff                     # hand-off files of both levels and the 1.1 top into build/handoff/, with a manifest
 make views-commit                # refresh the partition views committed under views/
 make lane-mutants                # the surviving lane mutants, killed or proved (outside CI)
 bash tests/bench.sh              # the fourteen bench runs in Verilator
 ```
 
 `make ci` runs the model tests, the divider-lane test, the four-state Icarus check, the sign-off
-tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the partition
+tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the `lock`,
+`design` and `bench` checks of release 1.1 on the patched copy with the counter's unit testbench,
+the partition
 through global placement with its constraint, endpoint, macro and supply checks and the floorplan
 check, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`. A
 stage of the flow reruns when the content of its inputs changes, so two `make` runs must not share
@@ -144,7 +184,8 @@ half written starts again from synthesis.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `flx_pkg.sv` holds `LANES` and the widths |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `flx_pkg.sv` holds `LANES` and the widths |
+| `eco/` | release 1.1's RTL and bench patches |
 | `tb/` | top-level and partition testbenches, protocol checkers, four-state check, behavioural macro models |
 | `model/` | reference model and golden-case generator |
 | `constraints/` | SDC by level and mode |
