@@ -200,6 +200,10 @@ extract afresh and are recorded in ``signoff.csv``.
      - 0
      - 0
 
+``make ci`` ran from a fresh clone of commit 15f6e2b with an empty home folder (through ``.ci/run``)
+and ended ``ci: 9 passed, 0 failed``, with the release 1.1 step ``function_eco1``, in about 20
+minutes beside a sign-off run.
+
 ``make ci`` ran from fresh clones at commits 0240ddc and ac4ad6c with an empty home folder (through
 ``.ci/run``) and ended ``ci: 8 passed, 0 failed`` each time, as it had at 80e5013, in about 15 minutes on
 a loaded machine (bench, coverage and mutants at

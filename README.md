@@ -19,7 +19,7 @@ runs q13 (partition) and t9 (top), made from the files of commit 8274a64 and jud
 byte for byte (GDS time stamps aside) and ended with SIGNOFF PASS at both levels (30 checks each) and
 every own check passing. The RTL of `rtl/` is release 1.0's, frozen at commit c528aa4.
 
-Release 1.1 adds the FRAMES_READ register (0x028) and moves ID to 0x464C5802 (register map
+Release 1.1 (commit e0469ec, notes in `doc/release_notes.rst`) adds the FRAMES_READ register (0x028) and moves ID to 0x464C5802 (register map
 revision 1.1, `doc/interface.rst`). It is a functional ECO of the released top: the RTL and bench
 changes are patches in `eco/` that the build applies to copies of `rtl/` and `tb/`, and
 `flow/eco1_flx_top.tcl` changes 1.0's final database of `flx_top` into the layout `flx_top_eco1`
