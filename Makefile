@@ -38,43 +38,50 @@ $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.sha256
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so make
 # reruns a stage on changed content and never on a changed date alone
+# (each make writes its own temporary file, so that two makes side by side never read a half-written one)
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ for file in $(2); do sha256sum $$file; done; echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@new=$(1).new.$$$$; { for file in $(2); do sha256sum $$file; done; echo '$(3)'; } > $$new; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 $(KIT_DIR)/kit.sha256: FORCE
 	$(call content_stamp,$@,$(KIT_LIBS),$(KIT_LIBS))
 
-rtl_files = $(shell $(PYTHON) flow/rtl_files.py $(1) $(RTL_DIRS))
-RTL_DIRS ?= rtl
+# the RTL files of module $(1) in folder $(2)
+rtl_files = $(shell $(PYTHON) flow/rtl_files.py $(1) $(2))
 func_sdc = constraints/$(1).func.sdc
 sdc_files = $(wildcard constraints/$(1).*.sdc)
 
 OR_RUN = $(OPENROAD) -no_init -threads $(THREADS) -exit
 
-# one set of rules for each level
+# one set of rules for each build: $(1) names its folder, constraints and settings, $(2) is the
+# module, $(3) the RTL folder; a speed grade sets PERIOD_, PARTITION_, SETTINGS_, VTS_ and SRC_STAMP_
+# of its name, and a release level takes the defaults
 define level_rules
-$(1)_RTL := $$(call rtl_files,$(1))
+$(1)_MODULE := $(2)
+$(1)_RTL = $$(call rtl_files,$(2),$(3))
 $(1)_SDC := $$(call func_sdc,$(1))
-$(1)_ENV := LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$($(1)_SDC)
+PERIOD_$(1) ?= $$(CLOCK_PERIOD)
+$(1)_ENV := LEVEL=$(2) BUILD_DIR=build/$(1) SDC_FILE=$$($(1)_SDC) CLOCK_PERIOD=$$(PERIOD_$(1)) \
+  PARTITION_DIR=$$(PARTITION_$(1)) GRADE_SETTINGS=$$(SETTINGS_$(1)) SYNTH_VTS="$$(VTS_$(1))"
 
-build/$(1)/synth.sha256: $(KIT_DIR)/kit.sha256 FORCE
-	$$(call content_stamp,$$@,$(KIT_DIR)/kit.sha256 $$($(1)_RTL) flow/synth.tcl flow/abc_delay.script flow/rtl_files.py,$$(CLOCK_PERIOD) $$($(1)_RTL) $$(BLACKBOXES_$(1)))
+build/$(1)/synth.sha256: $(KIT_DIR)/kit.sha256 $$(SRC_STAMP_$(1)) FORCE
+	$$(call content_stamp,$$@,$(KIT_DIR)/kit.sha256 $$($(1)_RTL) flow/synth.tcl flow/abc_delay.script flow/rtl_files.py,$$(PERIOD_$(1)) $$($(1)_RTL) $$(BLACKBOXES_$(1)) $$(VTS_$(1)))
 build/$(1)/1_synth.v: build/$(1)/synth.sha256 | kit
 	mkdir -p build/$(1)/logs
 	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$(BLACKBOXES_$(1))" ABC_SCRIPT=flow/abc_delay.script \
 	  $(YOSYS) -c flow/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
 
 build/$(1)/floorplan.sha256: build/$(1)/synth.sha256 $$(VIEW_STAMPS_$(1)) FORCE
-	$$(call content_stamp,$$@,build/$(1)/synth.sha256 $$(VIEW_STAMPS_$(1)) flow/common.tcl flow/settings_$(1).tcl \
-	  flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl $$(call sdc_files,$(1)),$$(THREADS))
+	$$(call content_stamp,$$@,build/$(1)/synth.sha256 $$(VIEW_STAMPS_$(1)) flow/common.tcl flow/settings_$(2).tcl \
+	  $$(SETTINGS_$(1)) flow/floorplan.tcl flow/floorplan_$(2).tcl flow/scan_swap.tcl $$(call sdc_files,$(1)) \
+	  $$(SDC_COMMON_$(1)),$$(THREADS))
 build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sha256 | build/$(1)/1_synth.v $$(VIEWS_$(1))
 	$$($(1)_ENV) $(OR_RUN) flow/floorplan.tcl > build/$(1)/logs/2_floorplan.log 2>&1 || { tail -20 build/$(1)/logs/2_floorplan.log; exit 1; }
 
 build/$(1)/pdn.sha256: build/$(1)/floorplan.sha256 FORCE
-	$$(call content_stamp,$$@,build/$(1)/floorplan.sha256 flow/pdn.tcl flow/pdn_$(1).tcl,$$(THREADS))
+	$$(call content_stamp,$$@,build/$(1)/floorplan.sha256 flow/pdn.tcl flow/pdn_$(2).tcl,$$(THREADS))
 build/$(1)/3_pdn.odb: build/$(1)/pdn.sha256 | build/$(1)/2_floorplan.odb
 	$$($(1)_ENV) $(OR_RUN) flow/pdn.tcl > build/$(1)/logs/3_pdn.log 2>&1 || { tail -20 build/$(1)/logs/3_pdn.log; exit 1; }
 
@@ -89,8 +96,8 @@ build/$(1)/5_place.odb: build/$(1)/place.sha256 | build/$(1)/4_gpl.odb
 	$$($(1)_ENV) $(OR_RUN) flow/place.tcl > build/$(1)/logs/5_place.log 2>&1 || { tail -20 build/$(1)/logs/5_place.log; exit 1; }
 
 build/$(1)/cts.sha256: build/$(1)/place.sha256 FORCE | $$(LIB_VIEWS_$(1))
-	$$(call content_stamp,$$@,build/$(1)/place.sha256 $$(LIB_VIEWS_$(1)) flow/corners.tcl flow/layout_$(1).tcl \
-	  flow/cts.tcl flow/cts_$(1).tcl $$(wildcard flow/clock_chains_$(1).tcl),$$(THREADS))
+	$$(call content_stamp,$$@,build/$(1)/place.sha256 $$(LIB_VIEWS_$(1)) flow/corners.tcl flow/layout_$(2).tcl \
+	  flow/cts.tcl flow/cts_$(2).tcl $$(wildcard flow/clock_chains_$(2).tcl),$$(THREADS))
 build/$(1)/6_cts.odb: build/$(1)/cts.sha256 | build/$(1)/5_place.odb
 	$$($(1)_ENV) $(OR_RUN) flow/cts.tcl > build/$(1)/logs/6_cts.log 2>&1 || { tail -20 build/$(1)/logs/6_cts.log; exit 1; }
 
@@ -105,7 +112,7 @@ build/$(1)/8_route.odb: build/$(1)/route.sha256 | build/$(1)/7_grt.odb
 	$$($(1)_ENV) $(OR_RUN) flow/route.tcl > build/$(1)/logs/8_route.log 2>&1 || { tail -20 build/$(1)/logs/8_route.log; exit 1; }
 
 build/$(1)/eco.sha256: build/$(1)/route.sha256 FORCE
-	$$(call content_stamp,$$@,build/$(1)/route.sha256 flow/eco.tcl $$(wildcard flow/eco_$(1).tcl),$$(THREADS))
+	$$(call content_stamp,$$@,build/$(1)/route.sha256 flow/eco.tcl $$(wildcard flow/eco_$(2).tcl),$$(THREADS))
 build/$(1)/9_eco.odb: build/$(1)/eco.sha256 | build/$(1)/8_route.odb
 	$$($(1)_ENV) $(OR_RUN) flow/eco.tcl > build/$(1)/logs/9_eco.log 2>&1 || { tail -20 build/$(1)/logs/9_eco.log; exit 1; }
 
@@ -117,7 +124,7 @@ build/$(1)/final.odb: build/$(1)/final.sha256 | build/$(1)/9_eco.odb
 build/$(1)/gds.sha256: build/$(1)/final.sha256 FORCE | $$(GDS_MACROS_$(1))
 	$$(call content_stamp,$$@,build/$(1)/final.sha256 flow/gds.py $$(GDS_MACROS_$(1)),)
 build/$(1)/final.gds: build/$(1)/gds.sha256 | build/$(1)/final.odb
-	$(PYTHON_EXE) flow/gds.py build/$(1)/final.def build/$(1)/final.tmp.gds $(1) $$(GDS_MACROS_$(1)) \
+	$(PYTHON_EXE) flow/gds.py build/$(1)/final.def build/$(1)/final.tmp.gds $(2) $$(GDS_MACROS_$(1)) \
 	  > build/$(1)/logs/11_gds.log 2>&1 || { tail -20 build/$(1)/logs/11_gds.log; exit 1; }
 	mv build/$(1)/final.tmp.gds $$@
 
@@ -127,8 +134,8 @@ build/$(1)/routed.png: build/$(1)/final.odb flow/picture.py
 build/$(1)/placed.png: build/$(1)/5_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$(1)/5_place.def $$@ $$(PICTURE_LEFS_$(1))
 
-build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb tests/check_floorplan.py flow/settings_$(1).tcl
-	$$($(1)_ENV) $(OR_RUN) -python tests/check_floorplan.py $(1) build/$(1)/5_place.odb > $$@.tmp || \
+build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb tests/check_floorplan.py flow/settings_$(2).tcl
+	$$($(1)_ENV) $(OR_RUN) -python tests/check_floorplan.py $(2) build/$(1)/5_place.odb > $$@.tmp || \
 	  { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 	cat $$@
@@ -143,30 +150,33 @@ LIB_VIEWS_flx_top := $(foreach corner,ss tt ff,build/flx_quadrant/views/flx_quad
 GDS_MACROS_flx_top := build/flx_quadrant/views/flx_quadrant.lef build/flx_quadrant/final.gds
 PICTURE_LEFS_flx_top := build/flx_quadrant/views/flx_quadrant.lef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level),$(level),rtl)))
 
 # partition abstract: LEF and one timing view a session, each from an SDC without driving cells; from
-# the routed partition, or from its placement (VIEW_SOURCE=place) for the early checks of CI
+# the routed partition, or from its placement (VIEW_SOURCE=place) for the early checks of CI; $(1) is
+# the partition's build folder under build/
 VIEW_SOURCE ?= final
 VIEW_DB_final := final.odb
 VIEW_DB_place := 5_place.odb
-VIEW_STAMP_final := build/flx_quadrant/final.sha256
-VIEW_STAMP_place := build/flx_quadrant/place.sha256
-VIEW_ENV := $(flx_quadrant_ENV) VIEW_DB=$(VIEW_DB_$(VIEW_SOURCE))
-
-build/flx_quadrant/views.sha256: $(VIEW_STAMP_$(VIEW_SOURCE)) FORCE
-	$(call content_stamp,$@,$(VIEW_STAMP_$(VIEW_SOURCE)) flow/abstract.tcl flow/corners.tcl,$(VIEW_SOURCE))
-build/flx_quadrant/views/flx_quadrant_ss.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/$(VIEW_DB_$(VIEW_SOURCE))
-	mkdir -p build/flx_quadrant/views
-	$(VIEW_ENV) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_ss.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_ss.log; exit 1; }
-build/flx_quadrant/views/flx_quadrant_tt.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_ss.lib
-	$(VIEW_ENV) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_tt.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_tt.log; exit 1; }
-build/flx_quadrant/views/flx_quadrant_ff.lib: build/flx_quadrant/views.sha256 | build/flx_quadrant/views/flx_quadrant_tt.lib
-	$(VIEW_ENV) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/flx_quadrant/logs/12_abstract_ff.log 2>&1 || { tail -20 build/flx_quadrant/logs/12_abstract_ff.log; exit 1; }
-build/flx_quadrant/views/flx_quadrant.lef: build/flx_quadrant/views/flx_quadrant_ss.lib
+define view_rules
+build/$(1)/views.sha256: build/$(1)/$(VIEW_SOURCE).sha256 FORCE
+	$$(call content_stamp,$$@,build/$(1)/$(VIEW_SOURCE).sha256 flow/abstract.tcl flow/corners.tcl,$(VIEW_SOURCE))
+build/$(1)/views/flx_quadrant_ss.lib: build/$(1)/views.sha256 | build/$(1)/$(VIEW_DB_$(VIEW_SOURCE))
+	mkdir -p build/$(1)/views
+	$$($(1)_ENV) VIEW_DB=$(VIEW_DB_$(VIEW_SOURCE)) CORNER=ss $(OR_RUN) flow/abstract.tcl > build/$(1)/logs/12_abstract_ss.log 2>&1 || { tail -20 build/$(1)/logs/12_abstract_ss.log; exit 1; }
+build/$(1)/views/flx_quadrant_tt.lib: build/$(1)/views.sha256 | build/$(1)/views/flx_quadrant_ss.lib
+	$$($(1)_ENV) VIEW_DB=$(VIEW_DB_$(VIEW_SOURCE)) CORNER=tt $(OR_RUN) flow/abstract.tcl > build/$(1)/logs/12_abstract_tt.log 2>&1 || { tail -20 build/$(1)/logs/12_abstract_tt.log; exit 1; }
+build/$(1)/views/flx_quadrant_ff.lib: build/$(1)/views.sha256 | build/$(1)/views/flx_quadrant_tt.lib
+	$$($(1)_ENV) VIEW_DB=$(VIEW_DB_$(VIEW_SOURCE)) CORNER=ff $(OR_RUN) flow/abstract.tcl > build/$(1)/logs/12_abstract_ff.log 2>&1 || { tail -20 build/$(1)/logs/12_abstract_ff.log; exit 1; }
+build/$(1)/views/flx_quadrant.lef: build/$(1)/views/flx_quadrant_ss.lib
+endef
+$(eval $(call view_rules,flx_quadrant))
 
 # release 1.1: the functional change of the released top
 include flow/eco1.mk
+
+# release 1.2: the 1.2 GHz speed grade
+include flow/grade1200.mk
 
 # stage targets for LEVEL
 synth: build/$(LEVEL)/1_synth.v
@@ -196,14 +206,15 @@ layout-all:
 	$(MAKE) views
 	$(MAKE) gds LEVEL=flx_top
 
-# partition through global placement, with the gate checks of CI
-ci-quadrant: build/flx_quadrant/4_gpl.odb
-	LEVEL=flx_quadrant BUILD_DIR=build/flx_quadrant SDC_FILE=$(flx_quadrant_SDC) \
-	  $(OR_RUN) flow/ci_checks.tcl > build/flx_quadrant/logs/ci_checks.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" build/flx_quadrant/logs/ci_checks.log; \
-	  [ $$status -eq 0 ] || { tail -5 build/flx_quadrant/logs/ci_checks.log; exit 1; }
-	LEVEL=flx_quadrant BUILD_DIR=build/flx_quadrant $(OR_RUN) -python tests/check_floorplan.py \
-	  flx_quadrant build/flx_quadrant/4_gpl.odb --stage gpl
+# partition through global placement, with the gate checks of CI; CI_LEVEL=flx_quadrant_1200 for the
+# speed grade's
+CI_LEVEL ?= flx_quadrant
+ci-quadrant: build/$(CI_LEVEL)/4_gpl.odb
+	$($(CI_LEVEL)_ENV) $(OR_RUN) flow/ci_checks.tcl > build/$(CI_LEVEL)/logs/ci_checks.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" build/$(CI_LEVEL)/logs/ci_checks.log; \
+	  [ $$status -eq 0 ] || { tail -5 build/$(CI_LEVEL)/logs/ci_checks.log; exit 1; }
+	$($(CI_LEVEL)_ENV) $(OR_RUN) -python tests/check_floorplan.py \
+	  flx_quadrant build/$(CI_LEVEL)/4_gpl.odb --stage gpl
 
 # the landing checks: model, lane, four-state check, bench and mutants at both levels, the partition
 # through global placement, and the early sign-off of both levels
@@ -259,7 +270,7 @@ clock-report:
 
 layout-targets:
 	mkdir -p $(TARGETS_DIR)
-	$(OR_RUN) -python tests/targets/layout_targets.py $(LEVEL) $(TARGETS_BUILD)/$(TARGETS_STAGE).odb \
+	$(OR_RUN) -python tests/targets/layout_targets.py $($(LEVEL)_MODULE) $(TARGETS_BUILD)/$(TARGETS_STAGE).odb \
 	  $(TARGETS_DIR)/layout_targets.rpt > $(TARGETS_DIR)/layout_targets.log 2>&1 || \
 	  { grep -E "^(FAIL|Error)" $(TARGETS_DIR)/layout_targets.log; exit 1; }
 	grep -E "^(PASS|FAIL|NOTE)" $(TARGETS_DIR)/layout_targets.rpt
@@ -288,26 +299,53 @@ targets:
 	  IR_COMBINED_REPORT=$(ECO1)/reports/ir_combined.rpt || status=1; \
 	exit $$status
 
-# every level to GDS, the released top's change, the full sign-off run of each, and the project's
-# own checks of each layout
+# every level to GDS, the released top's change and the speed grade, the full sign-off run of each, and
+# the project's own checks of each layout; the released layouts and the grade's are built side by side,
+# from patched copies made first, and so are their sign-off runs
 signoff:
-	$(MAKE) layout-all
-	$(MAKE) eco1
-	$(MAKE) eco1-frozen
-	$(MAKE) power-sources
+	$(MAKE) kit eco1-src grade1200-src
+	$(MAKE) -j2 signoff-layouts-released signoff-layouts-1200
+	$(MAKE) -j2 signoff-runs-released signoff-runs-1200; \
+	status=$$?; \
+	tail -n 1 build/signoff_flx_quadrant.log build/signoff_flx_top.log build/signoff_flx_top_eco1.log \
+	  build/signoff_flx_quadrant_1200.log build/signoff_flx_top_1200.log; \
+	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_quadrant || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_top || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim-1200 || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=build/signoff/flx_top_eco1 FLAT_OUT=build/flat/eco1 || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=build/signoff/flx_top_1200 \
+	  FLAT_PARTITION=build/signoff/flx_quadrant_1200 FLAT_OUT=build/flat/grade1200 || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory targets-1200 || status=1; \
+	bash tests/xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-1200 || status=1; \
+	exit $$status
+
+.PHONY: signoff-layouts-released signoff-layouts-1200 signoff-runs-released signoff-runs-1200
+signoff-layouts-released:
+	$(MAKE) -j1 layout-all
+	$(MAKE) -j1 eco1
+	$(MAKE) -j1 eco1-frozen
+	$(MAKE) -j1 power-sources
+
+signoff-layouts-1200:
+	$(MAKE) -j1 layout-1200
+
+# a failed run does not stop the others, and the verdicts are read from the logs
+signoff-runs-released:
 	status=0; \
 	signoff run signoff/flx_quadrant.toml -j $(THREADS) > build/signoff_flx_quadrant.log 2>&1 || status=1; \
 	signoff run signoff/flx_top.toml -j $(THREADS) > build/signoff_flx_top.log 2>&1 || status=1; \
 	signoff run signoff/flx_top_eco1.toml -j $(THREADS) > build/signoff_flx_top_eco1.log 2>&1 || status=1; \
-	tail -n 1 build/signoff_flx_quadrant.log build/signoff_flx_top.log build/signoff_flx_top_eco1.log; \
-	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_quadrant || status=1; \
-	$(MAKE) --no-print-directory -k scan-sim LEVEL=flx_top || status=1; \
-	$(MAKE) --no-print-directory -k scan-sim-eco1 || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP=build/signoff/flx_top_eco1 FLAT_OUT=build/flat/eco1 || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
-	bash tests/xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
+	exit $$status
+
+signoff-runs-1200:
+	status=0; \
+	signoff run signoff/flx_quadrant_1200.toml -j $(THREADS) > build/signoff_flx_quadrant_1200.log 2>&1 || status=1; \
+	signoff run signoff/flx_top_1200.toml -j $(THREADS) > build/signoff_flx_top_1200.log 2>&1 || status=1; \
 	exit $$status
 
 # the lane mutants that survive the sign-off draw, each killed or proved equivalent; outside CI

@@ -758,3 +758,177 @@ Threshold voltage mix
 RVT is the base flavour, with LVT and SLVT where timing needs them. SLVT must
 stay at or below 28% of cells, and the plan leaves SLVT to repair, so that
 only the paths that need it get it.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.2 adds a speed grade of the 1.1 block with ``core_clk`` at 833 ps
+(1.2 GHz) and ``cfg_clk`` at 1666 ps, still edge-aligned 2:1. Its function is
+release 1.1's (register map 1.1, ID ``0x464C5802``). The event and stream
+clocks stay at 2.5 ns, the port budgets keep their values in ns (the frame
+strobes 470 ps of the 833 ps period), and every limit of this specification
+holds with the grade's periods. Setup uncertainty stays at 28.23 ps and
+56.46 ps, more than 3% of the new periods.
+
+The grade is a drop-in part. The partition keeps its outline of 90.504 x
+90.720 um and its pins, so the top keeps its outline of 245.008 x 199.920 um,
+its pins, its power pins and this floorplan. Both levels are implemented from
+RTL by the released flow in their own build folders
+(``build/flx_quadrant_1200`` and ``build/flx_top_1200``), with the grade's
+constraints (``constraints/*_1200.*.sdc``) and one settings file a level
+(``flow/settings_*_1200.tcl``), read after the level's own. Releases 1.0 and
+1.1 build as before.
+
+Timing study
+~~~~~~~~~~~~
+
+Run s1 took the 1.1 RTL through synthesis and placement at 833 ps with the
+released flow, the top on views of the placed partition. Synthesis gives the
+same partition netlist as at 941 ps (22,141 cells), so the grade's logic is
+release 1.1's. With ideal clocks only the partition's reset fails at global
+placement. Run q13's figures at global route, which include the clock tree and
+the routing estimate, show what the tree costs. They are taken from the
+941 ps run and moved by the 108 ps shorter period.
+
+.. list-table:: Path classes at 833 ps (SS)
+   :header-rows: 1
+   :widths: 24 13 13 10 16 24
+
+   * - Class
+     - s1, global placement
+     - s1, after placement repair
+     - Stages
+     - q13 at global route, less 108 ps
+     - Plan
+   * - partition reset fan-out (``core_rst_n`` to about 2,700 flops)
+     - 1,260 failing, -90.8 ps
+     - 3 failing, -3.1 ps
+     - 6
+     - -75 ps
+     - budget derived again (430 ps), repair
+   * - divider lane normalization (stage 3)
+     - +4.6 ps, 204 within 100 ps
+     - +7.4 ps
+     - 18
+     - -64 ps
+     - repair with SLVT after the tree
+   * - add-and-forward loop into the bank write data
+     - more than 100 ps
+     - more than 100 ps
+     - 21
+     - -54 ps
+     - repair with SLVT, no RTL change
+   * - converter sequencing (``start`` to ``row_bits``)
+     - more than 100 ps
+     - +79.9 ps
+     - 11 to 16
+     - -57 ps
+     - repair
+   * - SRAM read into the bank and forward muxes
+     - more than 100 ps
+     - more than 100 ps
+     -
+     - budget 470 of 805 ps
+     - none
+   * - event inputs to the event FIFO
+     - ``evt_clk`` unchanged
+     -
+     - 11
+     - unchanged
+     - none
+   * - top, result link into the frame writer
+     - +63.7 ps (ideal)
+     - +63.7 ps
+     - 9
+     - +127 ps (t9)
+     - none
+   * - top, gate enables
+     -
+     -
+     - 1
+     - +378 ps (t9 clock report)
+     - flops locked beside their gates
+   * - top, ``cfg_clk`` crossings
+     - more than 150 ps
+     - more than 150 ps
+     -
+     - +144 ps (t9)
+     - none
+
+The table is written by ``tools/timing_classes.tcl`` on the grade's databases
+(``reports/*_classes.rpt``). No class calls for an RTL change. The add-and-
+forward loop must close in one core cycle, so it cannot be retimed. The lane
+could take one more stage by splitting its normalization, but
+CONVERT_CYCLES would then read 1041 where the interface gives 1040, so the
+lane keeps its ten stages and the grade closes it in the layout.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+**Frame strobes.** 833 - 470 = 363 ps remain. Less the setup uncertainty
+(28 ps), the first flop's setup (37 ps) and the early derate on its capture
+clock (about 18 ps), about 280 ps remain from the port to its D input.
+
+**Gate enables.** The enable path has 833 - 270 - 28 = 535 ps, less the
+gate's setup, for the flop's clock to output and its wire to the gate. The
+offset of 270 ps is the downstream latency of a partition as in 1.0. Release
+1.0's clock report gives at least 486 ps of slack at 941 ps, so the grade
+keeps about 378 ps.
+
+**Partition control and reset inputs.** A path from a top flop to a partition
+flop has 833 - 28 = 805 ps, less 80 ps of skew between the two flop windows,
+so 725 ps. In run t9 the top's side of the reset, from its register's clock
+pin to the partition pins, takes 325 to 330 ps at SS, and its control outputs
+less. The top gets 350 ps, 20 ps above that figure, and the partition 375 ps,
+so ``core_rst_n`` and ``ctl_*`` take an input delay of 430 ps (350 ps plus
+the 80 ps of skew). At 941 ps the split was 400 and 433 ps. In run q13 the
+reset's worst path inside the partition takes 315 ps from the pin to the D
+input, 36 ps of setup and 20 ps of early capture clock, 371 ps in all, with
+SLVT already in its first three buffers, so the grade's repair must build a
+faster buffer tree than q13's. Flat timing across both levels judges the
+sum.
+
+**Partition status and result outputs.** The output delay stays 480 ps, so
+the partition keeps 833 - 28 - 480 = 325 ps from its clock pin's flop to the
+pin. Run q13's worst such path takes about 205 ps from its flop's clock pin
+to the pin.
+
+**Crossings between core_clk and cfg_clk.** The clocks are edge-aligned 2:1,
+so a path in either direction gets one core period, 833 ps, less the capture
+clock's uncertainty. The asynchronous bounds keep their values: 700 ps for
+the Gray pointers, resets and handshake levels into ``core_clk`` is still one
+core period less the skew limit and setup uncertainty (833 - 100 - 28 =
+705 ps), and 1600 ps for the event FIFO's words is still two core periods
+less skew and setup (1666 - 28 - 30 = 1608 ps at the built skew).
+
+**Static drop.** The SRAMs scale with the clock to 3.39 mW for each 256x64
+and 5.65 mW for each 256x128, 1.13 times the locked figures, which sign-off
+keeps. Drop is linear in the load currents, and only the SRAMs' currents grow,
+so at every node the drop at the scaled power is at most 1.13 times the drop
+at sign-off's power. The project's combined-drop check multiplies both levels'
+sign-off drops by 1.13 for the grade.
+
+**Hold.** At FF the partition keeps at least 10 ps and the top 5 ps, the
+flow's margins of release 1.0.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the grade to RVT with LVT, as in 1.0, and the clock tree keeps
+its LVT buffers. SLVT comes only from the threshold-voltage swap of timing
+repair, from the clock tree on, so only cells on failing paths take it. Hold
+buffers and clock cells never change flavour. The share is reported at every
+stage (``reports/*_vt_mix.rpt``) and judged on the final layout of each level
+by ``make layout-targets`` against 28% of cells. The grade plans for less than
+10% at each level. A stage that passes 20% is stopped and its paths are read
+again before the flow goes on. SLVT cells leak several times more than RVT
+ones, so the leakage share of the workload's power is reported beside 1.1's.
+
+Gate-enable flops
+~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the enable flops of ``u_gate_q1`` and ``u_gate_q3``
+stand 31 to 35 um from their gates, moved by legalization and placement
+improvement after the trunk was built. In the grade's top each enable flop
+and its inverter are locked beside their gate when the trunk is built, and
+the clock-structure picture shows them there.

@@ -76,7 +76,7 @@ proc clock_chains {} {
   foreach quadrant {0 1 2 3} {
     lappend partition_pins [get_pins u_quadrant$quadrant/core_clk]
   }
-  set handle [open build/flx_quadrant/reports/final_insertion.rpt]
+  set handle [open $::partition_dir/reports/final_insertion.rpt]
   set partition_insertion [dict get [read $handle] core_clk_from_pin]
   close $handle
   set partition_mean [expr {[mean_arrival $partition_pins] + $partition_insertion}]

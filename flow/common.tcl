@@ -4,17 +4,26 @@ set kit_dir $::env(KIT_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+# the partition's build folder, whose views the top reads; a speed grade has its own
+set partition_dir build/flx_quadrant
+if {[info exists ::env(PARTITION_DIR)] && $::env(PARTITION_DIR) ne ""} {
+  set partition_dir $::env(PARTITION_DIR)
+}
 
 set_thread_count $::env(THREADS)
 
 # the kit's Liberty has timing groups on output pins, reported once per arc
 suppress_message STA 1212
 source flow/settings_$level.tcl
+# a speed grade's settings, read after the level's own and changing only what the grade needs
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 set corner_names {ss SS tt TT ff FF}
 
 proc read_kit_lefs {} {
-  global platform_dir level
+  global platform_dir level partition_dir
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -22,13 +31,13 @@ proc read_kit_lefs {} {
   read_lef $platform_dir/lef/fakeram_256x64.lef
   if {$level eq "flx_top"} {
     read_lef $platform_dir/lef/fakeram_256x128.lef
-    read_lef build/flx_quadrant/views/flx_quadrant.lef
+    read_lef $partition_dir/views/flx_quadrant.lef
   }
 }
 
 # cell views first, so that the SDC is read in their units (ps, fF)
 proc read_kit_libs {corner} {
-  global kit_dir platform_dir level corner_names
+  global kit_dir platform_dir level corner_names partition_dir
   set tag [dict get $corner_names $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -38,7 +47,7 @@ proc read_kit_libs {corner} {
   read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
   if {$level eq "flx_top"} {
     read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-    read_liberty build/flx_quadrant/views/flx_quadrant_$corner.lib
+    read_liberty $partition_dir/views/flx_quadrant_$corner.lib
   }
 }
 

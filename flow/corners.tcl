@@ -1,7 +1,7 @@
 # from the clock tree on, stages run at the slow and the fast corner, so that hold is repaired
 # where it is worst
 proc read_corner_libs {corner} {
-  global kit_dir platform_dir level corner_names
+  global kit_dir platform_dir level corner_names partition_dir
   set tag [dict get $corner_names $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -11,7 +11,7 @@ proc read_corner_libs {corner} {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
   if {$level eq "flx_top"} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-    read_liberty -corner $corner build/flx_quadrant/views/flx_quadrant_$corner.lib
+    read_liberty -corner $corner $partition_dir/views/flx_quadrant_$corner.lib
   }
 }
 

@@ -39,6 +39,16 @@ estimate_parasitics -placement
 source flow/cts_$level.tcl
 detailed_placement
 
+# gate-enable flops and their inverters stay beside their gates once legal, where a level's
+# settings ask for it; later legalization and placement improvement moved them up to 35 um
+if {[info exists lock_gate_enables] && $lock_gate_enables} {
+  foreach name $beside_gates {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
+    puts "cts: $name locked at [$inst getLocation]"
+  }
+}
+
 # port budgets count from the built tree from here on
 set ::clock_tree_built 1
 read_constraints

@@ -44,8 +44,10 @@ proc follow_enable {gate x y} {
   set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
   if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
     move_to [[$driver getInst] getName] $x $y
+    lappend ::beside_gates [[$driver getInst] getName]
   }
 }
+set beside_gates {}
 
 # the logic strip between the frame-buffer columns, and the die centre on the channel
 set strip_west 0
@@ -97,6 +99,7 @@ foreach {side quadrants} {north {0 1} south {2 3}} {
     }
     move_to u_gate_q$quadrant.u_icg $x $pin_y
     move_to gate_en_q${quadrant}_reg $flop_x $pin_y
+    lappend beside_gates gate_en_q${quadrant}_reg
     follow_enable $gate $flop_x $pin_y
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
@@ -137,6 +140,7 @@ foreach iterm $top_loads {
 }
 move_to u_gate_fb.u_icg [expr {$centre_x - 4.0}] [expr {$centre_y + 1.0}]
 move_to gate_en_fb_reg [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
+lappend beside_gates gate_en_fb_reg
 follow_enable [$block findInst u_gate_fb.u_icg] [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
 
 # the out_clk reset synchronizer, both stages, beside the stream FIFO that it resets; placement

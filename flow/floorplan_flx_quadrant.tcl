@@ -35,6 +35,11 @@ set column_height [expr {2 * $bank_height + $bank_gap}]
 set core_height [expr {max($column_height, sqrt($core_area * $core_aspect))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# a drop-in speed grade keeps the released outline (fixed_die, in um) whatever its cell area
+if {[info exists fixed_die]} {
+  set core_width [expr {round(([lindex $fixed_die 0] - 2 * $core_margin) / $site_width) * $site_width}]
+  set core_height [expr {round(([lindex $fixed_die 1] - 2 * $core_margin) / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: %.1f um2 of cells, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-check views-commit
+.PHONY: handoff handoff-check views-commit views-commit-1200
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -45,8 +45,26 @@ $(ECO_VIEWS) &: $(HANDOFF_WORK)/flx_top_eco1.sha256
 	    > $(ECO_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
+# the 1.2 GHz grade's top by the same script, on the grade's partition views, constraints and settings
+GRADE_VIEW_DIR := $(HANDOFF_WORK)/flx_top_1200
+GRADE_VIEWS := $(GRADE_VIEW_DIR)/flx_top.lef $(foreach corner,ss tt ff,$(GRADE_VIEW_DIR)/flx_top_$(corner).lib)
+GRADE_VIEW_INPUTS := build/flx_top_1200/final.odb build/flx_top_1200/final.spef $(KIT_DIR)/kit.sha256 \
+  $(VIEWS_flx_top_1200) $(LIB_VIEWS_flx_top_1200) flow/handoff_views.tcl flow/common.tcl flow/settings_flx_top.tcl \
+  $(SETTINGS_flx_top_1200) $(call sdc_files,flx_top_1200) $(SDC_COMMON_flx_top_1200)
+
+$(HANDOFF_WORK)/flx_top_1200.sha256: handoff-check
+	for file in $(GRADE_VIEW_INPUTS); do [ -s $$file ] || { echo "missing $$file"; exit 1; }; done
+	$(call content_stamp,$@,$(GRADE_VIEW_INPUTS),)
+
+$(GRADE_VIEWS) &: $(HANDOFF_WORK)/flx_top_1200.sha256
+	mkdir -p $(GRADE_VIEW_DIR)
+	for corner in ss tt ff; do \
+	  $(flx_top_1200_ENV) VIEW_DIR=$(GRADE_VIEW_DIR) CORNER=$$corner $(OR_RUN) flow/handoff_views.tcl \
+	    > $(GRADE_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(GRADE_VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
 # collected beside the last hand-off, which a failed run leaves in place
-handoff: $(TOP_VIEWS) $(ECO_VIEWS)
+handoff: $(TOP_VIEWS) $(ECO_VIEWS) $(GRADE_VIEWS)
 	$(PYTHON) flow/handoff.py collect $(HANDOFF_DIR).new $(HANDOFF_WORK)
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
@@ -56,3 +74,8 @@ handoff: $(TOP_VIEWS) $(ECO_VIEWS)
 views-commit:
 	$(PYTHON) flow/handoff.py check flx_quadrant
 	$(PYTHON) flow/handoff.py views views
+
+# the grade's committed partition views, which signoff/flx_quadrant_1200.toml holds equal to the built ones
+views-commit-1200:
+	$(PYTHON) flow/handoff.py check flx_quadrant_1200
+	$(PYTHON) flow/handoff.py views views/grade1200 flx_quadrant_1200

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Collect the hand-off views of both levels and of the 1.1 top from their final databases."""
+"""Collect the hand-off views of both levels, of the 1.1 top and of the 1.2 GHz grade from their
+final databases."""
 
 import argparse
 import hashlib
@@ -10,11 +11,22 @@ import sys
 from pathlib import Path
 
 LEVELS = ("flx_quadrant", "flx_top")
-LAYOUTS = LEVELS + ("flx_top_eco1",)
+GRADE_LEVELS = ("flx_quadrant_1200", "flx_top_1200")
+LAYOUTS = LEVELS + ("flx_top_eco1",) + GRADE_LEVELS
 CORNERS = ("ss", "tt", "ff")
 PARTITION = "build/flx_quadrant"
 TOP = "build/flx_top"
 ECO = "build/flx_top_eco1"
+GRADE_PARTITION = "build/flx_quadrant_1200"
+GRADE_TOP = "build/flx_top_1200"
+
+# the partition build whose views each layout writes or is built on
+PARTITION_OF = {"flx_quadrant": PARTITION, "flx_top": PARTITION, "flx_top_eco1": PARTITION,
+                "flx_quadrant_1200": GRADE_PARTITION, "flx_top_1200": GRADE_PARTITION}
+TOPS = ("flx_top", "flx_top_1200")
+
+# the make target that writes a partition's views, for the generator comment
+VIEW_TARGETS = {PARTITION: "views", GRADE_PARTITION: "views-1200"}
 FINAL_FILES = ((".gds", "final.gds"), (".v", "final.v"), (".spef", "final.spef"))
 
 SOURCE_COMMAND = re.compile(r"(?<![-\w$])(source|read_sdc)\b")
@@ -41,6 +53,14 @@ flx_top_tt and flx_top_ff as in 1.0, so a design reads only one of the two tops.
 by the same flx_top.func.sdc and flx_top.shift.sdc and built on the same partition views
 (flx_quadrant.lef and its Liberty views) as the 1.0 top, and these files are not repeated in
 flx_top_eco1/. Its SPEF and Liberty views are made by the same final stage and script as 1.0's.
+
+The 1.2 GHz speed grade of release 1.2 is in grade1200/. It has the function of release 1.1
+(register map revision 1.1, ID 0x464C5802) with core_clk at 833 ps and cfg_clk at 1666 ps, and its
+partition and top keep the outlines and pins of the released ones. Both levels are implemented from
+RTL, so the folder holds the files of both, the partition views that the grade's top was built
+with, and the grade's SDC files with the released files that they source written in place. File,
+module, GDS cell, Liberty cell and Liberty library names are those of 1.0, so a design reads only
+one grade.
 """
 
 
@@ -97,26 +117,30 @@ def check(levels):
         same(f"{build}/gds.sha256", f"{build}/final.sha256", f"{level} GDS not from its final stage")
 
     # views from the routed partition, not from its placement
-    views_stamp = f"{PARTITION}/views.sha256"
-    lef = f"{PARTITION}/views/flx_quadrant.lef"
-    if need(views_stamp) and Path(views_stamp).read_text().splitlines()[-1:] != ["final"]:
-        failures.append(f"{views_stamp}: the partition's views were not written from final.odb")
-    same(views_stamp, f"{PARTITION}/final.sha256", "partition views not from its final stage")
-    current(lef, views_stamp)
-    for corner in CORNERS:
-        current(f"{PARTITION}/views/flx_quadrant_{corner}.lib", views_stamp)
-
-    # the top as built on the partition's views and GDS
-    if "flx_top" in levels:
-        same(f"{TOP}/floorplan.sha256", lef, "top floorplan not built on the partition LEF")
-        same(f"{TOP}/gds.sha256", lef, "top GDS not merged with the partition LEF")
-        same(f"{TOP}/gds.sha256", f"{PARTITION}/final.gds", "top GDS not merged with the partition GDS")
+    for partition in dict.fromkeys(PARTITION_OF[level] for level in levels):
+        views_stamp = f"{partition}/views.sha256"
+        if need(views_stamp) and Path(views_stamp).read_text().splitlines()[-1:] != ["final"]:
+            failures.append(f"{views_stamp}: the partition's views were not written from final.odb")
+        same(views_stamp, f"{partition}/final.sha256", "partition views not from its final stage")
+        current(f"{partition}/views/flx_quadrant.lef", views_stamp)
         for corner in CORNERS:
-            same(f"{TOP}/cts.sha256", f"{PARTITION}/views/flx_quadrant_{corner}.lib",
+            current(f"{partition}/views/flx_quadrant_{corner}.lib", views_stamp)
+
+    # each top as built on its partition's views and GDS
+    for level in (level for level in levels if level in TOPS):
+        top = f"build/{level}"
+        partition = PARTITION_OF[level]
+        lef = f"{partition}/views/flx_quadrant.lef"
+        same(f"{top}/floorplan.sha256", lef, "top floorplan not built on the partition LEF")
+        same(f"{top}/gds.sha256", lef, "top GDS not merged with the partition LEF")
+        same(f"{top}/gds.sha256", f"{partition}/final.gds", "top GDS not merged with the partition GDS")
+        for corner in CORNERS:
+            same(f"{top}/cts.sha256", f"{partition}/views/flx_quadrant_{corner}.lib",
                  "top timed from the clock tree on with another partition view")
 
     # the ECO made on the released top's final database, with the same partition views
     if "flx_top_eco1" in levels:
+        lef = f"{PARTITION}/views/flx_quadrant.lef"
         same(f"{ECO}/final.sha256", f"{ECO}/eco.sha256", "ECO final stage not from its ECO stage")
         same(f"{ECO}/eco.sha256", f"{ECO}/patch.sha256", "ECO stage not from its netlist edits")
         same(f"{ECO}/patch.sha256", f"{TOP}/final.sha256",
@@ -128,6 +152,7 @@ def check(levels):
             same(f"{ECO}/eco.sha256", f"{PARTITION}/views/flx_quadrant_{corner}.lib",
                  "ECO timed with another partition view")
 
+    failures = list(dict.fromkeys(failures))
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -187,17 +212,17 @@ def liberty_header(target, script, source):
     return f"/* generated by make {target} ({script}) from {source} */"
 
 
-def partition_views(folder):
-    """The partition's LEF as written, and its Liberty views under a generator comment."""
+def partition_views(folder, partition=PARTITION):
+    """A partition's LEF as written, and its Liberty views under a generator comment."""
     made = []
-    lef = f"{PARTITION}/views/flx_quadrant.lef"
+    lef = f"{partition}/views/flx_quadrant.lef"
     shutil.copyfile(source_file(lef), folder / "flx_quadrant.lef")
     made.append(("flx_quadrant.lef", lef))
     for corner in CORNERS:
         name = f"flx_quadrant_{corner}.lib"
-        with_header(f"{PARTITION}/views/{name}", folder / name,
-                    liberty_header("views", "flow/abstract.tcl", f"{PARTITION}/final.odb"))
-        made.append((name, f"{PARTITION}/views/{name}"))
+        with_header(f"{partition}/views/{name}", folder / name,
+                    liberty_header(VIEW_TARGETS[partition], "flow/abstract.tcl", f"{partition}/final.odb"))
+        made.append((name, f"{partition}/views/{name}"))
     return made
 
 
@@ -244,6 +269,23 @@ def collect(folder, work):
         for mode in ("func", "shift"):
             name = f"{level}.{mode}.sdc"
             made.append((name, write_sdc(f"constraints/{name}", folder / name, external)))
+
+    # the speed grade under the released file names, in a folder of its own
+    grade = Path("grade1200")
+    (folder / grade).mkdir()
+    for level, build in (("flx_quadrant", GRADE_PARTITION), ("flx_top", GRADE_TOP)):
+        for suffix, name in FINAL_FILES:
+            shutil.copyfile(source_file(f"{build}/{name}"), folder / grade / f"{level}{suffix}")
+            made.append((str(grade / f"{level}{suffix}"), f"{build}/{name}"))
+    grade_views = partition_views(folder / grade, GRADE_PARTITION)
+    grade_views += top_views(folder / grade, Path(work) / "flx_top_1200", GRADE_TOP)
+    made += [(str(grade / name), source) for name, source in grade_views]
+    for level in LEVELS:
+        for mode in ("func", "shift"):
+            name = f"{level}.{mode}.sdc"
+            source = write_sdc(f"constraints/{level}_1200.{mode}.sdc", folder / grade / name, external)
+            made.append((str(grade / name), source))
+
     if external != {"/opt/signoff/sdc.tcl"}:
         sys.exit(f"handoff: the SDC files source {' '.join(sorted(external)) or 'no installed file'}, "
                  "and the manifest's note names /opt/signoff/sdc.tcl only")
@@ -287,6 +329,8 @@ def main():
     collect_parser.add_argument("work")
     views_parser = commands.add_parser("views")
     views_parser.add_argument("folder")
+    views_parser.add_argument("partition", nargs="?", default="flx_quadrant",
+                              choices=("flx_quadrant", "flx_quadrant_1200"))
     arguments = parser.parse_args()
     if arguments.command == "check" and not set(arguments.levels) <= set(LAYOUTS):
         parser.error(f"layouts are {' '.join(LAYOUTS)}")
@@ -297,7 +341,7 @@ def main():
         collect(arguments.folder, arguments.work)
     else:
         Path(arguments.folder).mkdir(parents=True, exist_ok=True)
-        partition_views(Path(arguments.folder))
+        partition_views(Path(arguments.folder), PARTITION_OF[arguments.partition])
 
 
 if __name__ == "__main__":

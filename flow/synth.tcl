@@ -7,9 +7,13 @@ set platform_dir $::env(PLATFORM_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# slow corner views, RVT base with LVT allowed
+# slow corner views, RVT base with LVT allowed; a speed grade may name its own flavours
+set map_vts {RVT LVT}
+if {[info exists ::env(SYNTH_VTS)] && $::env(SYNTH_VTS) ne ""} {
+  set map_vts $::env(SYNTH_VTS)
+}
 set map_libs {}
-foreach vt {RVT LVT} {
+foreach vt $map_vts {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     lappend map_libs {*}[glob $kit_dir/lib/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
   }

@@ -2,18 +2,6 @@ patience = 4
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# the partition's hand-off folder; -D partition=FOLDER judges the top against another copy
-[vars]
-partition = "build/flx_quadrant"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/flx_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/flx_top.shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 

@@ -1,6 +1,18 @@
 include = ["signoff/flx_top.limits.toml", "signoff/flx_top.power.toml", "signoff/flx_top.common.toml"]
 design = "designs/flx_top.json"
 
+# the partition's hand-off folder; -D partition=FOLDER judges the top against another copy
+[vars]
+partition = "build/flx_quadrant"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flx_top.shift.sdc"]
+
 [files]
 synth = "build/flx_top/1_synth.v"
 odb = "build/flx_top/final.odb"

@@ -2,6 +2,18 @@ include = ["signoff/flx_top.limits.toml", "signoff/flx_top.power.toml", "signoff
   "signoff/flx_top_eco1.frozen.toml"]
 design = "designs/flx_top_eco1.json"
 
+# the partition's hand-off folder; -D partition=FOLDER judges the top against another copy
+[vars]
+partition = "build/flx_quadrant"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flx_top.shift.sdc"]
+
 [files]
 synth = "build/flx_top_eco1/1_synth.v"
 odb = "build/flx_top_eco1/final.odb"

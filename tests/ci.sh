@@ -6,14 +6,21 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(model lane xcheck function_top function_quadrant function_eco1 flow early_quadrant early_top)
+  steps=(model lane xcheck function_top function_quadrant function_eco1 function_1200 flow early_quadrant early_top
+    flow_1200 early_quadrant_1200)
 fi
 
 passed=0
 failed=0
 missed=()
 
-# the flow runs beside the simulations: partition through global placement and its views, top synthesis
+# the kit's views and the patched copies of releases 1.1 and 1.2, made once before anything runs beside
+# them
+make kit eco1-src grade1200-src > build/ci/src.log 2>&1
+src_status=$?
+
+# the flow runs beside the simulations: partition through global placement and its views, top synthesis;
+# the speed grade's partition through global placement beside it
 flow_started=0
 start_flow() {
   if [ $flow_started -eq 0 ]; then
@@ -27,6 +34,21 @@ wait_flow() {
   wait $flow_pid
   flow_status=$?
   flow_started=2
+}
+
+grade_started=0
+start_grade_flow() {
+  if [ $grade_started -eq 0 ]; then
+    ( [ $src_status -eq 0 ] && make ci-quadrant CI_LEVEL=flx_quadrant_1200 THREADS=4 ) > build/ci/flow_1200.log 2>&1 &
+    grade_pid=$!
+    grade_started=1
+  fi
+}
+
+wait_grade_flow() {
+  wait $grade_pid
+  grade_status=$?
+  grade_started=2
 }
 
 verdict() {
@@ -57,6 +79,7 @@ signoff_step() {
 for step in "${steps[@]}"; do
   case $step in
     flow|early_quadrant|early_top) start_flow ;;
+    flow_1200|early_quadrant_1200) start_grade_flow ;;
   esac
 done
 
@@ -81,14 +104,23 @@ for step in "${steps[@]}"; do
       signoff_step function_quadrant signoff/flx_quadrant.toml --only lock,design,bench,coverage,mutants -j 8
       status=$? ;;
     function_eco1)
-      if make eco1-src > build/ci/eco1_src.log 2>&1; then
+      if [ $src_status -eq 0 ]; then
         signoff_step function_eco1 signoff/flx_top_eco1.toml --only lock,design,bench -j 8
         status=$?
         bash tests/eco1/run.sh > build/ci/eco1_counter.log 2>&1 || status=1
         tail -n 1 build/ci/eco1_counter.log
       else
-        tail -n 5 build/ci/eco1_src.log
+        tail -n 5 build/ci/src.log
         echo "the release 1.1 patches do not apply"
+        status=1
+      fi ;;
+    function_1200)
+      if [ $src_status -eq 0 ]; then
+        signoff_step function_1200 signoff/flx_top_1200.toml --only lock,design,bench -j 8
+        status=$?
+      else
+        tail -n 5 build/ci/src.log
+        echo "the release 1.2 patches do not apply"
         status=1
       fi ;;
     flow)
@@ -113,6 +145,19 @@ for step in "${steps[@]}"; do
         signoff_step early_top signoff/flx_top.toml --early build/flx_top/1_synth.v -j 4
         status=$?
       fi ;;
+    flow_1200)
+      [ $grade_started -eq 1 ] && wait_grade_flow
+      grep -E "^(PASS|FAIL)" build/ci/flow_1200.log
+      status=$grade_status ;;
+    early_quadrant_1200)
+      [ $grade_started -eq 1 ] && wait_grade_flow
+      if [ $grade_status -ne 0 ]; then
+        echo "no placed partition of the speed grade to judge"
+        status=1
+      else
+        signoff_step early_quadrant_1200 signoff/flx_quadrant_1200.toml --early build/flx_quadrant_1200/4_gpl.odb -j 4
+        status=$?
+      fi ;;
     *)
       echo "unknown step $step"
       status=1 ;;
@@ -121,6 +166,7 @@ for step in "${steps[@]}"; do
 done
 
 [ $flow_started -eq 1 ] && wait_flow
+[ $grade_started -eq 1 ] && wait_grade_flow
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

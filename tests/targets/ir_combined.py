@@ -1,9 +1,11 @@
 """Static drop of both levels together, from the voltage files of the two sign-off runs.
 
-    python3 tests/targets/ir_combined.py PARTITION_IR TOP_IR REPORT
+    python3 tests/targets/ir_combined.py PARTITION_IR TOP_IR REPORT [--scale S]
 
 PARTITION_IR and TOP_IR are the ir folders of the sign-off runs (build/signoff/NAME/ir), each with
-NET.voltage.csv and NET.log for every supply net.
+NET.voltage.csv and NET.log for every supply net. With --scale, every drop is multiplied by S and
+each level is also held to its own share: a grade whose SRAMs draw S times the power that sign-off
+takes is bounded so, since drop is linear in the load currents and only the SRAMs' grow.
 """
 
 import argparse
@@ -82,7 +84,7 @@ def nets_of(folder):
     return nets
 
 
-def combine(partition_folder, top_folder):
+def combine(partition_folder, top_folder, scale):
     nets = nets_of(partition_folder)
     if nets_of(top_folder) != nets:
         raise CannotRun(f"the levels' supply nets differ: {' '.join(nets)} and {' '.join(nets_of(top_folder))}")
@@ -98,14 +100,16 @@ def combine(partition_folder, top_folder):
 
     say(f"static drop, partition ({partition_folder}) plus top ({top_folder})")
     say(f"supply {supply:g} V as analysed; the limit is {limit_mv:g} mV, {LIMIT_PCT:g}% of it")
+    if scale != 1.0:
+        say(f"every drop multiplied by {scale:g}, the bound at the grade's SRAM power")
     say()
     say(f"{'net':<5} {'partition':<12} {'own mV':>7} {'top mV':>7} {'sum mV':>7} {'sum %':>6}")
     worst = {}
     for net in nets:
         volts = {level: supply_volts(folder, net) for level, folder in
                  (("partition", partition_folder), ("top", top_folder))}
-        own = read_drops(partition_folder, net, volts["partition"])
-        top = read_drops(top_folder, net, volts["top"])
+        own = {name: scale * drop for name, drop in read_drops(partition_folder, net, volts["partition"]).items()}
+        top = {name: scale * drop for name, drop in read_drops(top_folder, net, volts["top"]).items()}
         own_worst = max(own.values())
         absent = [name for name in PARTITIONS if name not in top]
         if absent:
@@ -120,6 +124,12 @@ def combine(partition_folder, top_folder):
         say(f"{net}: partition {own_worst:.2f} mV of its {PARTITION_SHARE_PCT * supply * 10:g} mV share, "
             f"top at the partition pins {top_worst:.2f} mV of its {TOP_SHARE_PCT * supply * 10:g} mV share")
     say()
+    if scale != 1.0:
+        for net, (own_worst, top_worst) in worst.items():
+            judge(own_worst <= PARTITION_SHARE_PCT * supply * 10, f"static drop of {net}, partition: "
+                  f"{own_worst:.2f} mV, limit {PARTITION_SHARE_PCT * supply * 10:g} mV")
+            judge(top_worst <= TOP_SHARE_PCT * supply * 10, f"static drop of {net}, top at the partition pins: "
+                  f"{top_worst:.2f} mV, limit {TOP_SHARE_PCT * supply * 10:g} mV")
     for net, (own_worst, top_worst) in worst.items():
         total = own_worst + top_worst
         judge(total <= limit_mv, f"static drop of {net}, both levels: {total:.2f} mV "
@@ -131,9 +141,12 @@ def main():
     parser.add_argument("partition_ir", type=Path)
     parser.add_argument("top_ir", type=Path)
     parser.add_argument("report", type=Path)
+    parser.add_argument("--scale", type=float, default=1.0)
     args = parser.parse_args()
     try:
-        combine(args.partition_ir, args.top_ir)
+        if args.scale < 1.0:
+            raise CannotRun(f"a scale of {args.scale:g} would lower the drops that sign-off measured")
+        combine(args.partition_ir, args.top_ir, args.scale)
     except CannotRun as error:
         judge(False, f"combined static drop cannot be measured: {error}")
     args.report.parent.mkdir(parents=True, exist_ok=True)

@@ -1,0 +1,57 @@
+include = ["signoff/flx_quadrant.limits.toml", "signoff/flx_quadrant.common.toml"]
+design = "designs/flx_quadrant_1200.json"
+patience = 3
+
+# the layout's folder; -D build=FOLDER judges another copy of it
+[vars]
+build = "build/flx_quadrant_1200"
+
+[files]
+synth = "build/flx_quadrant_1200/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flx_quadrant_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flx_quadrant_1200.shift.sdc"]
+
+# control from top flops at 833 ps: 0.35 ns of top flop and route, 0.08 ns of skew between the flop
+# windows
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.43]
+
+# core reset from the top's reset register, as control
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.43]
+
+# partition bench: sts_idle cycle by cycle, counters, conversion and flux at the ports
+[[extra_bench]]
+top = "flx_quadrant_tb"
+files = ["build/flx_top_eco1/src/tb/flx_quadrant_tb.sv"]
+plusargs = ["+test=idle", "+test=convert"]
+
+# the grade's committed partition views, refreshed by make views-commit-1200
+[[rebuilt]]
+committed = "views/grade1200/flx_quadrant.lef"
+built = "$build/views/flx_quadrant.lef"
+
+[[rebuilt]]
+committed = "views/grade1200/flx_quadrant_*.lib"
+built = "$build/views/flx_quadrant_*.lib"
+
+# a drop-in part: the released partition's ports, pins, pin order and outline
+[frozen]
+start = "build/flx_quadrant/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade replaces the released partition in place, so its abstract must match"
+
+# the grade's period
+[[goal]]
+figure = "period_ns"
+max = 0.833
