@@ -14,6 +14,10 @@ set scan_delay 500
 
 source [file join [file dirname [info script]] flx_quadrant.common.sdc]
 
-# control and reset from top flops at 833 ps: 350 ps of top flop and route and 80 ps of skew, in place
-# of the released 400 and 80 ps, so that the reset's fan-out keeps 375 ps inside
-set_input_delay {*}$core_outside -max 430 [get_ports {ctl_* core_rst_n}]
+# control and reset from top flops at 833 ps: 340 ps of top flop and route and 80 ps of skew, in place
+# of the released 400 and 80 ps, so that the reset's fan-out keeps 385 ps inside
+set_input_delay {*}$core_outside -max 420 [get_ports {ctl_* core_rst_n}]
+
+# FIFO words at 833 ps: two core periods less the skew limit and setup uncertainty is 1538 ps, so
+# 1500 ps replaces the released 1600 ps on the same paths
+set_max_delay 1500 -ignore_clock_latency -from $event_words -to [get_clocks core_clk]

@@ -12,7 +12,8 @@ was found by the testbench on the first RTL. Rows 15 to 20 hold for the
 changed plan of the closure work (the band of rows for the port buffers, the
 top's new power grid, the latency plan of the built trunk and the event input
 budget), worked through the same way before its first run. Rows 21 to 27 hold
-for the release 1.1 change and its ECO method.
+for the release 1.1 change and its ECO method, and rows 28 to 36 for the plan
+of the 1.2 GHz speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +278,88 @@ for the release 1.1 change and its ECO method.
        removed and moved and the nets rerouted have bounds derived from the
        patch's measured cone size.
      - sign-off ``frozen`` and ``goals`` of ``flx_top_eco1``
+   * - 28
+     - Speed grade: the top's hold goal of 5 ps at FF. Release 1.0's top
+       timed at the grade's periods keeps 2.3 to 4.8 ps on six endpoints
+       (``dead_time_setting[3]_reg`` to ``ctl_dead_time[3]_reg``, the stream
+       FIFO words into a scan input, ``enable_setting[*]``, two AXI4-Lite
+       address inputs), since the cfg flops reach their clock up to 58 ps
+       before the core flops at FF. The flow's margins of 5 and 3 ps
+       produced 2.3 ps in 1.0, and the grade's settings could not raise them
+       because the layout settings were read after them.
+     - serious
+     - The grade's settings are read again after the layout settings, and
+       the grade's top repairs hold to 12 ps after the tree and to 10 ps on
+       the routed database.
+     - goal ``hold_slack_ns`` of ``flx_top_1200``, flat timing at FF
+   * - 29
+     - Speed grade: locking the enable flops after the tree did not keep
+       them beside their gates. The tree builder moves ``u_gate_fb`` from
+       (118.52, 100.95) to (131.69, 113.13) um, 29.4 um from its flop, and
+       release 1.0's flops stand 9.7 to 39.3 um from all five gates.
+     - moderate
+     - After the tree and its legalization, each flop and its inverter are
+       put in the gate's row beside the gate, legalized and locked with
+       the gate.
+     - the distances in the clock-tree stage's log, the grade's
+       clock-structure picture
+   * - 30
+     - Speed grade: nothing stopped a stage at 20% SLVT, and the stage
+       reports count the tap cells, so they read lower than the judged
+       share (0.53% against 0.57% in release 1.0).
+     - moderate
+     - In the grade's builds each stage's report gives the share without
+       taps and stops with an error over 20%.
+     - ``reports/*_vt_mix.rpt`` and the stage logs, ``make layout-targets``
+   * - 31
+     - Speed grade: the partition's reset path, added up as 371 ps against a
+       375 ps budget, takes 394 ps in sign-off's timing (the port's modelled
+       driver and a 22.5 ps early capture clock), -19.3 ps at 833 ps with
+       an input delay of 430 ps.
+     - minor
+     - The top's share is 340 ps (it takes 329 ps) and the partition's
+       385 ps, an input delay of 420 ps, and the repair must gain the
+       remaining 9 ps.
+     - sign-off ``slack`` of ``flx_quadrant_1200``, flat timing
+   * - 32
+     - Speed grade: the 1600 ps bound on the event FIFO's words no longer
+       met its reason at 833 ps (two core periods less the skew limit and
+       setup uncertainty are 1538 ps).
+     - minor
+     - The grade's constraints set 1500 ps on the same paths (about
+       410 ps needed).
+     - sign-off ``slack`` and ``exceptions`` of ``flx_quadrant_1200``
+   * - 33
+     - Speed grade: the frame-strobe budget is about 247 ps, not 280 ps, since
+       a port path gets no pessimism removal and its capture flop's clock
+       comes 51 ps before the mean.
+     - minor
+     - The specification gives 247 ps. The path passes by about 100 ps.
+     - sign-off ``slack`` of ``flx_top_1200``
+   * - 34
+     - Speed grade: SLVT already appears at the placement repair (25 cells in
+       run s1), and release 1.0 has two SLVT hold buffers that a setup
+       repair resized, against a plan that gave SLVT to the repair after the
+       tree only and none to hold buffers.
+     - minor
+     - The policy names every repair stage from placement on, and allows a
+       hold buffer that setup repair resizes.
+     - ``reports/*_vt_mix.rpt``
+   * - 35
+     - Speed grade: SLVT leaks about 100 times as much as RVT at TT
+       (NAND2x1: 45.6, 426 and 4,270 pW), not several times. A partition
+       leaks 5.5 uW in release 1.0, about 16 uW at 10% SLVT and at most
+       54 uW at 28%.
+     - minor
+     - The specification gives the figures; at most 0.2% of a partition's
+       27.4 mW, so the power plan stands.
+     - sign-off ``power`` of both grade levels
+   * - 36
+     - Speed grade: the gate-enable slack at 941 ps is 483.3 ps (quadrant 3),
+       not 486 ps, so 375 ps at 833 ps.
+     - minor
+     - Corrected in the specification.
+     - ``make clock-report`` on ``flx_top_1200``
 
 The read-modify-write pipeline showed no fault. Forwarding at distances 1
 and 2, the stall at distance 3, the issue-to-write-back count of 4 and the
@@ -297,3 +380,19 @@ ungated ``core_clk`` leaves and a ``core_clk`` chain, and the chain's end stays
 where it was. The project's testbench cannot see which of a clear and a
 release wins in one cycle, nor reach the wrap, so both rest on the unit
 testbench (``make eco1-counter``).
+
+The plan of the 1.2 GHz speed grade was worked the same way before its first
+flow run after the timing study, on release 1.0's layouts timed with the
+grade's constraints and sign-off's parasitics (their figures at 941 ps equal
+sign-off's). The gate enables keep 375 ps of setup at SS and 580 ps at FF,
+and 158 ps of hold at a gate at FF. A ``cfg_clk`` to ``core_clk`` transfer
+keeps +307 ps and one back +145 ps at SS (+444 ps at FF), and the 700, 2300
+and 4700 ps bounds keep their reasons. The top's side of the reset takes 329
+of its 340 ps and the flat path passes by 74 to 104 ps, so every core flop
+still leaves reset in the same cycle with no RTL change. One more lane stage
+would make CONVERT_CYCLES read 1041 where the interface and the locked bench
+give 1040, so the lane keeps its stages. The 1.13 bound on the drop at the
+scaled SRAM power is sound, since sign-off computes the logic's power at the
+grade's period and only the SRAMs' currents grow. The outlines, pins, pin
+order and power pins of both levels come out as release 1.0's, which the
+grade's sign-off holds by its ``[frozen]`` table.

@@ -805,7 +805,7 @@ the routing estimate, show what the tree costs. They are taken from the
      - 3 failing, -3.1 ps
      - 6
      - -75 ps
-     - budget derived again (430 ps), repair
+     - budget derived again (420 ps), repair
    * - divider lane normalization (stage 3)
      - +4.6 ps, 204 within 100 ps
      - +7.4 ps
@@ -846,7 +846,7 @@ the routing estimate, show what the tree costs. They are taken from the
      -
      -
      - 1
-     - +378 ps (t9 clock report)
+     - +375 ps (t9 clock report)
      - flops locked beside their gates
    * - top, ``cfg_clk`` crossings
      - more than 150 ps
@@ -866,27 +866,32 @@ Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
 
 **Frame strobes.** 833 - 470 = 363 ps remain. Less the setup uncertainty
-(28 ps), the first flop's setup (37 ps) and the early derate on its capture
-clock (about 18 ps), about 280 ps remain from the port to its D input.
+(28 ps), the first flop's setup (37 ps), the early derate on its capture
+clock (about 18 ps) and the capture flop's clock arriving 51 ps before the
+mean, with no pessimism removal on a port path, about 247 ps remain from the
+port to its D input. Run t9's path needs about 150 ps of it.
 
 **Gate enables.** The enable path has 833 - 270 - 28 = 535 ps, less the
 gate's setup, for the flop's clock to output and its wire to the gate. The
 offset of 270 ps is the downstream latency of a partition as in 1.0. Release
-1.0's clock report gives at least 486 ps of slack at 941 ps, so the grade
-keeps about 378 ps.
+1.0's clock report gives at least 483.3 ps of slack at 941 ps (the gate of
+quadrant 3), so the grade keeps about 375 ps. The offset is 199 ps at SS and
+113 ps at FF as built, inside the 270 ps planned, and hold at a gate keeps
+about 158 ps at FF.
 
 **Partition control and reset inputs.** A path from a top flop to a partition
 flop has 833 - 28 = 805 ps, less 80 ps of skew between the two flop windows,
 so 725 ps. In run t9 the top's side of the reset, from its register's clock
-pin to the partition pins, takes 325 to 330 ps at SS, and its control outputs
-less. The top gets 350 ps, 20 ps above that figure, and the partition 375 ps,
-so ``core_rst_n`` and ``ctl_*`` take an input delay of 430 ps (350 ps plus
+pin to the partition pins, takes 325 to 329 ps at SS, and its control outputs
+less. The top gets 340 ps, 11 ps above that figure, and the partition 385 ps,
+so ``core_rst_n`` and ``ctl_*`` take an input delay of 420 ps (340 ps plus
 the 80 ps of skew). At 941 ps the split was 400 and 433 ps. In run q13 the
-reset's worst path inside the partition takes 315 ps from the pin to the D
-input, 36 ps of setup and 20 ps of early capture clock, 371 ps in all, with
-SLVT already in its first three buffers, so the grade's repair must build a
-faster buffer tree than q13's. Flat timing across both levels judges the
-sum.
+reset's worst path inside the partition takes 394 ps in sign-off's timing
+(21 ps of the port's modelled driver, 315 ps to the D input, 36 ps of setup
+and 22.5 ps of early capture clock), with SLVT already in three of its six
+stages. The grade's repair must therefore build a buffer tree at least 9 ps
+faster than q13's, which stopped once it met 941 ps. Flat timing across both
+levels judges the sum.
 
 **Partition status and result outputs.** The output delay stays 480 ps, so
 the partition keeps 833 - 28 - 480 = 325 ps from its clock pin's flop to the
@@ -895,11 +900,16 @@ to the pin.
 
 **Crossings between core_clk and cfg_clk.** The clocks are edge-aligned 2:1,
 so a path in either direction gets one core period, 833 ps, less the capture
-clock's uncertainty. The asynchronous bounds keep their values: 700 ps for
-the Gray pointers, resets and handshake levels into ``core_clk`` is still one
-core period less the skew limit and setup uncertainty (833 - 100 - 28 =
-705 ps), and 1600 ps for the event FIFO's words is still two core periods
-less skew and setup (1666 - 28 - 30 = 1608 ps at the built skew).
+clock's uncertainty, and a hold check uses the shared edge, whatever the
+period. Release 1.0's layout timed at the grade's periods gives +307 ps from
+``cfg_clk`` to ``core_clk`` and +145 ps the other way at SS. The cfg flops
+reach their clock up to about 60 ps before the core flops at both corners
+(35 ps is the lead of the means at SS), so the shortest paths between the
+two clocks hold the least margin at FF. The asynchronous bounds of 700 ps
+(one core period less the skew limit and setup uncertainty, 705 ps), 2300 ps
+and 4700 ps keep their reasons at 833 ps. The event FIFO's words get 1500 ps
+in place of 1600 ps, since two core periods less the skew limit and setup
+uncertainty are now 1538 ps. Their paths take about 410 ps.
 
 **Static drop.** The SRAMs scale with the clock to 3.39 mW for each 256x64
 and 5.65 mW for each 256x128, 1.13 times the locked figures, which sign-off
@@ -908,27 +918,39 @@ so at every node the drop at the scaled power is at most 1.13 times the drop
 at sign-off's power. The project's combined-drop check multiplies both levels'
 sign-off drops by 1.13 for the grade.
 
-**Hold.** At FF the partition keeps at least 10 ps and the top 5 ps, the
-flow's margins of release 1.0.
+**Hold.** At FF the partition keeps at least 10 ps and the top 5 ps. The
+partition keeps release 1.0's repair margins (10 ps), which gave 10.7 ps at
+sign-off. Release 1.0's top ended at 2.3 ps with margins of 5 and 3 ps, and at
+the grade's periods six of its endpoints, most between ``cfg_clk`` and
+``core_clk``, lie under 5 ps at FF, so the grade's top repairs hold to 12 ps
+after the tree and to 10 ps on the routed database.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis maps the grade to RVT with LVT, as in 1.0, and the clock tree keeps
-its LVT buffers. SLVT comes only from the threshold-voltage swap of timing
-repair, from the clock tree on, so only cells on failing paths take it. Hold
-buffers and clock cells never change flavour. The share is reported at every
-stage (``reports/*_vt_mix.rpt``) and judged on the final layout of each level
-by ``make layout-targets`` against 28% of cells. The grade plans for less than
-10% at each level. A stage that passes 20% is stopped and its paths are read
-again before the flow goes on. SLVT cells leak several times more than RVT
-ones, so the leakage share of the workload's power is reported beside 1.1's.
+its LVT and RVT buffers. SLVT comes only from the threshold-voltage swap of
+timing repair, at placement and after, so only cells on failing setup paths
+take it. That includes a hold buffer that a later setup repair resizes, as
+two of release 1.0's partition hold buffers were. The released partition at
+833 ps has 265 failing endpoints whose worst paths hold 987 cells, 4.5% of
+the partition, so the grade plans for less than 10% SLVT at each level. The
+share is reported at every stage (``reports/*_vt_mix.rpt``), and in the
+grade's builds a stage whose share without the tap cells passes 20% stops
+with an error, so that its paths are read again before the flow goes on. The
+final layout of each level is judged by ``make layout-targets`` against 28%
+of cells. An SLVT cell leaks about 100 times as much as its RVT twin at TT
+(NAND2x1: 45.6, 426 and 4,270 pW in RVT, LVT and SLVT), so a partition leaks
+about 16 uW at 10% SLVT and at most 54 uW at 28%, against 5.5 uW in release
+1.0 and 27.4 mW of workload power. The leakage is reported beside 1.1's.
 
 Gate-enable flops
 ~~~~~~~~~~~~~~~~~
 
-In releases 1.0 and 1.1 the enable flops of ``u_gate_q1`` and ``u_gate_q3``
-stand 31 to 35 um from their gates, moved by legalization and placement
-improvement after the trunk was built. In the grade's top each enable flop
-and its inverter are locked beside their gate when the trunk is built, and
-the clock-structure picture shows them there.
+In releases 1.0 and 1.1 the enable flops stand 10 to 39 um from their gates
+(those of ``u_gate_q1`` and ``u_gate_q3`` the farthest), since the tree
+builder moved ``u_gate_fb`` by 18 um and legalization and placement
+improvement moved the partition gates by 7 to 18 um after the trunk was
+built. In the grade's top, once the tree is built and legalized, each enable
+flop and its inverter are put in their gate's row beside it, legalized again
+and locked with the gate, and the clock-structure picture shows them there.

@@ -245,4 +245,21 @@ proc report_vt_mix {stage} {
   puts [format "%s: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells" $stage \
     [expr {100.0 * [dict get $flavours R] / $total}] [expr {100.0 * [dict get $flavours L] / $total}] \
     [expr {100.0 * [dict get $flavours SL] / $total}] $total]
+
+  # a grade's stop on the SLVT share, counted without the tap cells as the layout targets count it
+  global slvt_stop_pct
+  if {[info exists slvt_stop_pct]} {
+    set taps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        incr taps
+      }
+    }
+    set share [expr {100.0 * [dict get $flavours SL] / ($total - $taps)}]
+    puts [format "%s: SLVT %.2f%% of %d cells without taps, stop at %.1f%%" $stage $share \
+      [expr {$total - $taps}] $slvt_stop_pct]
+    if {$share > $slvt_stop_pct} {
+      error "$stage: SLVT share [format %.2f $share]% is over $slvt_stop_pct%, so the paths must be read again"
+    }
+  }
 }

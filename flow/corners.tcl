@@ -90,6 +90,10 @@ proc extract_routed {name} {
 }
 
 source flow/layout_$level.tcl
+# a speed grade's settings again, since the layout settings above set some of the same values
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 # slew, capacitance and fanout against the Liberty limits
 proc report_electrical {stage} {

@@ -39,14 +39,10 @@ estimate_parasitics -placement
 source flow/cts_$level.tcl
 detailed_placement
 
-# gate-enable flops and their inverters stay beside their gates once legal, where a level's
-# settings ask for it; later legalization and placement improvement moved them up to 35 um
+# gate-enable flops beside their gates, where a level's settings ask for it; the tree builder and
+# later legalization moved gates and flops apart by up to 39 um
 if {[info exists lock_gate_enables] && $lock_gate_enables} {
-  foreach name $beside_gates {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    puts "cts: $name locked at [$inst getLocation]"
-  }
+  lock_beside_gates
 }
 
 # port budgets count from the built tree from here on

@@ -44,10 +44,39 @@ proc follow_enable {gate x y} {
   set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
   if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
     move_to [[$driver getInst] getName] $x $y
-    lappend ::beside_gates [[$driver getInst] getName]
+    dict lappend ::gate_enable_cells [$gate getName] [[$driver getInst] getName]
   }
 }
-set beside_gates {}
+set gate_enable_cells {}
+
+# each enable flop and its inverter in the gate's row, west of the gate, once the tree builder and the
+# legalizer have moved the gate; then all three are locked
+proc lock_beside_gates {} {
+  global block
+  dict for {gate_name cells} $::gate_enable_cells {
+    set gate [$block findInst $gate_name]
+    lassign [$gate getLocation] x y
+    foreach name $cells {
+      set inst [$block findInst $name]
+      set x [expr {$x - [[$inst getMaster] getWidth]}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  dict for {gate_name cells} $::gate_enable_cells {
+    set gate [$block findInst $gate_name]
+    $gate setPlacementStatus LOCKED
+    foreach name $cells {
+      set inst [$block findInst $name]
+      $inst setPlacementStatus LOCKED
+      lassign [$gate getLocation] gate_x gate_y
+      lassign [$inst getLocation] x y
+      puts [format "cts: %s locked %.2f um from %s" $name \
+        [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] $gate_name]
+    }
+  }
+}
 
 # the logic strip between the frame-buffer columns, and the die centre on the channel
 set strip_west 0
@@ -99,7 +128,7 @@ foreach {side quadrants} {north {0 1} south {2 3}} {
     }
     move_to u_gate_q$quadrant.u_icg $x $pin_y
     move_to gate_en_q${quadrant}_reg $flop_x $pin_y
-    lappend beside_gates gate_en_q${quadrant}_reg
+    dict set gate_enable_cells u_gate_q$quadrant.u_icg gate_en_q${quadrant}_reg
     follow_enable $gate $flop_x $pin_y
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
@@ -140,7 +169,7 @@ foreach iterm $top_loads {
 }
 move_to u_gate_fb.u_icg [expr {$centre_x - 4.0}] [expr {$centre_y + 1.0}]
 move_to gate_en_fb_reg [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
-lappend beside_gates gate_en_fb_reg
+dict set gate_enable_cells u_gate_fb.u_icg gate_en_fb_reg
 follow_enable [$block findInst u_gate_fb.u_icg] [expr {$centre_x - 8.0}] [expr {$centre_y + 1.0}]
 
 # the out_clk reset synchronizer, both stages, beside the stream FIFO that it resets; placement

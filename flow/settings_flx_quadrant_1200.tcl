@@ -4,3 +4,6 @@
 # the released outline (90.504 x 90.720 um), whatever the grade's cell area, so that the partition
 # stays a drop-in with its released pins
 set fixed_die {90.504 90.720}
+
+# threshold voltages: a stage that leaves more than this share of SLVT cells stops
+set slvt_stop_pct 20.0

@@ -3,3 +3,12 @@
 
 # clock tree: gate-enable flops locked beside their gates
 set lock_gate_enables 1
+
+# repair: 5 ps of hold at FF must survive sign-off's extraction, where release 1.0 ended at 2.3 ps
+# with margins of 5 and 3 ps; the cfg flops' early clock (up to 60 ps before the core flops at FF)
+# leaves the shortest paths between the two clocks with little to spare
+set hold_margin 12.0
+set eco_hold_margin 10.0
+
+# threshold voltages: a stage that leaves more than this share of SLVT cells stops
+set slvt_stop_pct 20.0

@@ -19,16 +19,16 @@ sdc = ["constraints/flx_quadrant_1200.func.sdc"]
 name = "shift"
 sdc = ["constraints/flx_quadrant_1200.shift.sdc"]
 
-# control from top flops at 833 ps: 0.35 ns of top flop and route, 0.08 ns of skew between the flop
+# control from top flops at 833 ps: 0.34 ns of top flop and route, 0.08 ns of skew between the flop
 # windows
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.42]
 
 # core reset from the top's reset register, as control
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.42]
 
 # partition bench: sts_idle cycle by cycle, counters, conversion and flux at the ports
 [[extra_bench]]
