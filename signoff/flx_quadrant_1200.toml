@@ -55,3 +55,8 @@ reason = "the 1.2 GHz grade replaces the released partition in place, so its abs
 [[goal]]
 figure = "period_ns"
 max = 0.833
+
+# 10 ps of hold at FF inside the partition, as in release 1.0
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
