@@ -940,9 +940,11 @@ grade's builds a stage whose share without the tap cells passes 20% stops
 with an error, so that its paths are read again before the flow goes on. The
 final layout of each level is judged by ``make layout-targets`` against 28%
 of cells. An SLVT cell leaks about 100 times as much as its RVT twin at TT
-(NAND2x1: 45.6, 426 and 4,270 pW in RVT, LVT and SLVT), so a partition leaks
-about 16 uW at 10% SLVT and at most 54 uW at 28%, against 5.5 uW in release
-1.0 and 27.4 mW of workload power. The leakage is reported beside 1.1's.
+(NAND2x1: 45.6, 426 and 4,270 pW in RVT, LVT and SLVT), so a partition's
+cells leak about 16 uW at 10% SLVT and at most 54 uW at 28%, against 8.7 uW
+in release 1.0's sign-off run, whose four SRAM views add 516 uW, and 27.4 mW
+of workload power. ``tools/power_summary.py`` reports the leakage of each
+sign-off run by flavour beside 1.1's.
 
 Gate-enable flops
 ~~~~~~~~~~~~~~~~~

@@ -24,6 +24,9 @@ if {[file exists flow/eco_$level.tcl]} {
   source flow/eco_$level.tcl
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT) ne ""} {
+  source flow/eco_split.tcl
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 detailed_placement

@@ -25,6 +25,8 @@ SETTINGS_flx_top_1200 := flow/settings_flx_top_1200.tcl
 SDC_COMMON_flx_quadrant_1200 := constraints/flx_quadrant.common.sdc constraints/flx_quadrant.shift.sdc
 SDC_COMMON_flx_top_1200 := constraints/flx_top.common.sdc constraints/flx_top.shift.sdc
 PARTITION_flx_top_1200 := build/flx_quadrant_1200
+# the routed partition's slew misses that repair_design leaves are split by flow/eco_split.tcl
+ECO_SPLIT_flx_quadrant_1200 := 1
 
 BLACKBOXES_flx_top_1200 := flx_quadrant
 VIEWS_flx_top_1200 := build/flx_quadrant_1200/views/flx_quadrant.lef
