@@ -199,6 +199,72 @@ extract afresh and are recorded in ``signoff.csv``.
      - +9.9
      - 0
      - 0
+   * - s1, 1.2 GHz grade study, 1.1 RTL at 833 ps
+     - flx_quadrant_1200
+     - detailed placement
+     - 23,018
+     - 2,807
+     - 56.0%
+     - -3.1
+     - -3.7
+     - 
+     - 0
+     - not routed
+   * - s1
+     - flx_top_1200
+     - detailed placement
+     - 11,962
+     - 1,177
+     - 12.3%
+     - +63.7
+     - 0
+     - +48.4
+     - 0
+     - not routed
+   * - gq1, grade partition
+     - flx_quadrant_1200
+     - final, extracted
+     - 23,757
+     - 2,906
+     - 58.0%
+     - +2.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+   * - gq2, hold margins 14 and 15 ps
+     - flx_quadrant_1200
+     - final, extracted
+     - 23,828
+     - 2,914
+     - 58.1%
+     - +12.9
+     - 0
+     - +14.9
+     - 0
+     - 0 (69 slew misses)
+   * - gq3, gq2 with slew misses split
+     - flx_quadrant_1200
+     - final, extracted
+     - 23,831
+     - 2,914
+     - 58.1%
+     - +15.5
+     - 0
+     - +15.0
+     - 0
+     - 0
+   * - gt1, grade top on gq1's views
+     - flx_top_1200
+     - final, extracted
+     - 12,781
+     - 1,279
+     - 13.4%
+     - +49.4
+     - 0
+     - -2.8
+     - 0
+     - 0
 
 ``make ci`` ran from a fresh clone of commit 15f6e2b with an empty home folder (through ``.ci/run``)
 and ended ``ci: 9 passed, 0 failed``, with the release 1.1 step ``function_eco1``, in about 20
@@ -219,6 +285,10 @@ made on the way from commit c1883b7 to e7ea083 with 8 threads (``make gds``). Re
 size and lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_, `partition clock
 tree <partition_clock_tree.rst>`_, `first routed partition <first_route.rst>`_, `top clock trunk
 <top_clock_tree.rst>`_, `sign-off runs <signoff_runs.rst>`_.
+
+Run s1 is the speed grade's timing study (`record <grade1200_study.rst>`_), and runs gq1 to gq3
+and gt1 onward its closure (`record <grade1200_closure.rst>`_), each ``make gds`` at 8 threads on the
+way from commit 92d0913; gq3 was made from the files of commit 279f412.
 
 Runs e1 and e2 changed t9's final database into release 1.1's top by ``make eco1`` at 8 threads;
 e1 lost the router's patches and overloaded a scan-enable net, and e2 is the release 1.1 layout

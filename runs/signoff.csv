@@ -14,6 +14,21 @@ flx_quadrant,setup_slack_ns,0.032673
 flx_quadrant,synth_cells,22137
 flx_quadrant,timed_endpoints,11736
 flx_quadrant,wire_length_um,90171.7
+flx_quadrant_1200,bench_convert_cycles,1040
+flx_quadrant_1200,bench_lanes,1
+flx_quadrant_1200,cell_area_um2,2871.27
+flx_quadrant_1200,core_area_um2,7823.74
+flx_quadrant_1200,die_area_um2,8210.52
+flx_quadrant_1200,excepted_endpoints,202
+flx_quadrant_1200,exceptions,13
+flx_quadrant_1200,hold_slack_ns,0.013648
+flx_quadrant_1200,max_delays_ns,6.4
+flx_quadrant_1200,period_ns,0.833
+flx_quadrant_1200,power_mw,29.1594
+flx_quadrant_1200,setup_slack_ns,0.015542
+flx_quadrant_1200,synth_cells,22137
+flx_quadrant_1200,timed_endpoints,11736
+flx_quadrant_1200,wire_length_um,90667.8
 flx_top,bench_convert_cycles,1040
 flx_top,bench_lanes,1
 flx_top,cell_area_um2,1139.94
