@@ -65,6 +65,10 @@ from the final databases of the release run named in the release notes.
        ``flx_top.lef``, the three Liberty views, ``flx_top.v`` and
        ``flx_top.spef``, under the same cell name as release 1.0's. It uses
        the same SDC files and partition views, which are not repeated.
+   * - ``grade1200/``
+     - The 1.2 GHz speed grade (release 1.2): both levels' GDS, LEF, three
+       Liberty views, netlist and SPEF, and their SDC files by mode, under
+       the released file and cell names.
    * - ``manifest.txt``
      - Commit and working-tree state, and the size, SHA-256 and source of
        each file.
@@ -546,6 +550,30 @@ lengths are those of the full-chip scan flush in ``runs/scan_flx_top.txt``
 all 24 chains. It ran on the layout of run t7, and scan insertion has not
 changed since. A chain that inverts delivers the complement of the bit that
 was shifted in.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.2 is a faster grade of the 1.1 block: ``core_clk`` at 1.2 GHz
+(833 ps) and ``cfg_clk`` at 600 MHz (1666 ps), still edge-aligned 2:1, with
+register map revision 1.1 (ID ``0x464C5802``). The event and stream clocks,
+the port budgets in ns and the scan shift mode are those of the earlier
+releases. The grade is a drop-in part. Its top has the outline, pins, pin
+order and supply pins of the 1.0 top, and its partition those of the 1.0
+partition, which the grade's sign-off checks against the 1.0 databases. Its
+partition LEF differs from 1.0's only in the extent of two obstruction
+rectangles. A design integrates one of the three tops.
+
+Both levels of the grade are implemented from RTL, so every file in
+``grade1200/`` is its own: the partition's views are those that the grade's
+top was built with, and a copy is kept in ``views/grade1200/``. The SDC files
+of the grade (``flx_quadrant.func.sdc``, ``flx_top.func.sdc`` and their
+``shift`` files) set the grade's periods. The partition's functional file
+takes 420 ps of input delay on ``ctl_*`` and ``core_rst_n`` in place of
+480 ps, and bounds the event FIFO's words at 1500 ps in place of 1600 ps, as
+derived in the specification's speed grade section. The top's budgets are
+unchanged, so the frame strobes keep 470 ps of input delay in an 833 ps
+period.
 
 Open items
 ----------
