@@ -265,6 +265,17 @@ extract afresh and are recorded in ``signoff.csv``.
      - -2.8
      - 0
      - 0
+   * - gt2, grade top on gq3's views
+     - flx_top_1200
+     - final, extracted
+     - 12,782
+     - 1,279
+     - 13.4%
+     - +49.2
+     - 0
+     - +1.5
+     - 0
+     - 0
 
 ``make ci`` ran from a fresh clone of commit 15f6e2b with an empty home folder (through ``.ci/run``)
 and ended ``ci: 9 passed, 0 failed``, with the release 1.1 step ``function_eco1``, in about 20
@@ -288,7 +299,7 @@ tree <partition_clock_tree.rst>`_, `first routed partition <first_route.rst>`_, 
 
 Run s1 is the speed grade's timing study (`record <grade1200_study.rst>`_), and runs gq1 to gq3
 and gt1 onward its closure (`record <grade1200_closure.rst>`_), each ``make gds`` at 8 threads on the
-way from commit 92d0913; gq3 was made from the files of commit 279f412.
+way from commit 92d0913; gq3 and gt2 were made from the files of commit 279f412.
 
 Runs e1 and e2 changed t9's final database into release 1.1's top by ``make eco1`` at 8 threads;
 e1 lost the router's patches and overloaded a scan-enable net, and e2 is the release 1.1 layout

@@ -845,3 +845,507 @@ Hold at FF, from ``timing/shift/FF/hold.rpt`` line 1:
                                  0.0050    0.1764   library hold time
                                            0.1764   data required time
                                            0.0082   slack (MET)
+
+The two sections after this paragraph are the 1.2 GHz grade's, from its sign-off runs on gq3
+(``signoff run --record``) and gt2 (a plain run, whose ``drc`` failed; timing is not affected), by
+``tools/worst_paths.py``. The partition's worst setup path is now the lane's estimate check, no
+longer the reset, and its worst hold path an event input. The top's worst setup path is the frame
+strobe at its 470 ps budget in the 833 ps period, and its worst hold path the frame reader's word
+count into a frame-buffer SRAM.
+
+flx_quadrant_1200, build/signoff/flx_quadrant_1200
+--------------------------------------------------
+
+Sign-off verdict PASS. Setup is shown at SS and hold at FF, each the worst path over
+every path group of its report.
+
+func
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Setup at SS
+     - Hold at FF
+   * - Slack
+     - +15.5 ps
+     - +13.6 ps
+   * - Startpoint
+     - ``u_converter.g_lane[0].u_lane.estimate8[1]_reg``
+     - ``evt_valid``
+   * - Endpoint
+     - ``u_converter.g_lane[0].u_lane.check_sum9[9]_reg``
+     - ``u_event_fifo.write_binary[3]_reg``
+   * - Clocks
+     - ``core_clk`` to ``core_clk``
+     - ``evt_clk`` to ``evt_clk``
+   * - Path group
+     - core_clk
+     - evt_clk
+   * - Launch clock latency
+     - 183.7 ps
+     - 61.3 ps
+   * - Data path
+     - 739.4 ps, 15 cells
+     - 289.7 ps, 8 cells
+   * - Largest stage
+     - 109.7 ps, ``place2587/Y``
+     - 53.4 ps, ``hold3333/Y``
+   * - Hold buffers (HB cells)
+     - none
+     - 5, 235.9 ps
+   * - Capture clock latency
+     - 154.5 ps
+     - 73.6 ps
+   * - Uncertainty
+     - 28.2 ps
+     - 8.0 ps
+   * - Reconvergence pessimism
+     - 10.7 ps
+     - 0.0 ps
+   * - Library setup or hold
+     - -31.4 ps
+     - 5.7 ps
+   * - External delay
+     - none
+     - -250.0 ps (input)
+   * - Other corners
+     - TT +106.2 ps, FF +146.6 ps
+     - SS +32.5 ps, TT +21.2 ps
+
+Worst slack of each path group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path group
+     - Setup at SS
+     - Hold at FF
+   * - evt_clk
+     - +57.3 ps
+     - +13.6 ps
+   * - core_clk
+     - +15.5 ps
+     - +13.9 ps
+   * - path delay
+     - +211.7 ps
+     - no path
+
+Setup at SS, from ``timing/func/SS/setup.rpt`` line 125:
+
+.. code-block:: text
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                                   ...
+                       0.0273    0.0007    0.1837 ^ u_converter.g_lane[0].u_lane.estimate8[1]_reg/CLK (SDFHx2_ASAP7_75t_R)
+        2    1.9474    0.0417    0.1043    0.2880 v u_converter.g_lane[0].u_lane.estimate8[1]_reg/QN (SDFHx2_ASAP7_75t_R)
+                                                   ...
+        4    4.2150    0.0294    0.1097    0.4375 v place2587/Y (BUFx2_ASAP7_75t_L)
+                                                   ...
+        2    1.6231    0.0211    0.0580    0.8161 ^ _35720_/Y (XOR2x2_ASAP7_75t_R)
+                                                   ...
+                       0.0147    0.0000    0.9231 ^ u_converter.g_lane[0].u_lane.check_sum9[9]_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.9231   data arrival time
+
+                                 0.8330    0.8330   clock core_clk (rise edge)
+                                                   ...
+                       0.0270    0.0015    0.9875 ^ u_converter.g_lane[0].u_lane.check_sum9[9]_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                -0.0282    0.9593   clock uncertainty
+                                 0.0107    0.9700   clock reconvergence pessimism
+                                -0.0314    0.9386   library setup time
+                                           0.9386   data required time
+                                           0.0155   slack (MET)
+
+Hold at FF, from ``timing/func/FF/hold.rpt`` line 202:
+
+.. code-block:: text
+
+                                 0.0000    0.0000   clock evt_clk (rise edge)
+                                                   ...
+                                -0.2500   -0.1887 ^ input external delay
+        1    6.0083    0.0211    0.0088   -0.1799 ^ evt_valid (in)
+                                                   ...
+        2    3.0620    0.0369    0.0470   -0.0784 ^ hold2990/Y (HB4xp67_ASAP7_75t_R)
+                                                   ...
+        3    1.5100    0.0225    0.0480    0.0361 ^ hold3120/Y (HB4xp67_ASAP7_75t_R)
+        5    3.5908    0.0412    0.0534    0.0895 ^ hold3333/Y (HB4xp67_ASAP7_75t_R)
+                                                   ...
+                       0.0057    0.0001    0.1010 v u_event_fifo.write_binary[3]_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.1010   data arrival time
+
+                                 0.0000    0.0000   clock evt_clk (rise edge)
+                                                   ...
+                       0.0166    0.0021    0.0736 ^ u_event_fifo.write_binary[3]_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0080    0.0816   clock uncertainty
+                                 0.0000    0.0816   clock reconvergence pessimism
+                                 0.0057    0.0873   library hold time
+                                           0.0873   data required time
+                                           0.0136   slack (MET)
+
+shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Setup at SS
+     - Hold at FF
+   * - Slack
+     - +211.7 ps
+     - +13.6 ps
+   * - Startpoint
+     - ``evt_rst_n``
+     - ``evt_valid``
+   * - Endpoint
+     - ``u_event_fifo.u_evt_reset.stage1_reg``
+     - ``u_event_fifo.write_binary[3]_reg``
+   * - Clocks
+     - unclocked to ``evt_clk``
+     - ``evt_clk`` to ``evt_clk``
+   * - Path group
+     - path delay (max_delay 300.0 ps)
+     - evt_clk
+   * - Launch clock latency
+     - not counted
+     - 61.3 ps
+   * - Data path
+     - 54.8 ps, 1 cell
+     - 289.7 ps, 8 cells
+   * - Largest stage
+     - 33.0 ps, ``input2775/Y``
+     - 53.4 ps, ``hold3333/Y``
+   * - Hold buffers (HB cells)
+     - none
+     - 5, 235.9 ps
+   * - Capture clock latency
+     - not counted
+     - 73.6 ps
+   * - Uncertainty
+     - none
+     - 8.0 ps
+   * - Reconvergence pessimism
+     - none
+     - 0.0 ps
+   * - Library setup or hold
+     - -33.5 ps
+     - 5.7 ps
+   * - External delay
+     - 0.0 ps (input)
+     - -250.0 ps (input)
+   * - Other corners
+     - TT +243.9 ps, FF +257.1 ps
+     - SS +32.5 ps, TT +21.2 ps
+
+Worst slack of each path group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path group
+     - Setup at SS
+     - Hold at FF
+   * - evt_clk
+     - +3956.0 ps
+     - +13.6 ps
+   * - core_clk
+     - +4590.3 ps
+     - +13.9 ps
+   * - path delay
+     - +211.7 ps
+     - no path
+
+Setup at SS, from ``timing/shift/SS/setup.rpt`` line 1:
+
+.. code-block:: text
+
+                                 0.0000    0.0000 ^ input external delay
+        1    5.6462    0.0467    0.0210    0.0210 ^ evt_rst_n (in)
+        2    2.4157    0.0209    0.0330    0.0540 ^ input2775/Y (BUFx2_ASAP7_75t_L)
+                       0.0210    0.0008    0.0548 ^ u_event_fifo.u_evt_reset.stage1_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.0548   data arrival time
+
+                                 0.3000    0.3000   max_delay
+                                -0.0335    0.2665   library setup time
+                                           0.2665   data required time
+                                           0.2117   slack (MET)
+
+Hold at FF, from ``timing/shift/FF/hold.rpt`` line 201:
+
+.. code-block:: text
+
+                                 0.0000    0.0000   clock evt_clk (rise edge)
+                                                   ...
+                                -0.2500   -0.1887 ^ input external delay
+        1    6.0083    0.0211    0.0088   -0.1799 ^ evt_valid (in)
+                                                   ...
+        2    3.0620    0.0369    0.0470   -0.0784 ^ hold2990/Y (HB4xp67_ASAP7_75t_R)
+                                                   ...
+        3    1.5100    0.0225    0.0480    0.0361 ^ hold3120/Y (HB4xp67_ASAP7_75t_R)
+        5    3.5908    0.0412    0.0534    0.0895 ^ hold3333/Y (HB4xp67_ASAP7_75t_R)
+                                                   ...
+                       0.0057    0.0001    0.1010 v u_event_fifo.write_binary[3]_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.1010   data arrival time
+
+                                 0.0000    0.0000   clock evt_clk (rise edge)
+                                                   ...
+                       0.0166    0.0021    0.0736 ^ u_event_fifo.write_binary[3]_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0080    0.0816   clock uncertainty
+                                 0.0000    0.0816   clock reconvergence pessimism
+                                 0.0057    0.0873   library hold time
+                                           0.0873   data required time
+                                           0.0136   slack (MET)
+
+flx_top_1200, build/signoff/flx_top_1200
+----------------------------------------
+
+Sign-off verdict FAIL. Setup is shown at SS and hold at FF, each the worst path over
+every path group of its report.
+
+func
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Setup at SS
+     - Hold at FF
+   * - Slack
+     - +18.7 ps
+     - +8.6 ps
+   * - Startpoint
+     - ``frame_end``
+     - ``u_frame_reader.word_read[1]_reg``
+   * - Endpoint
+     - ``u_sequencer.end_strobe_reg``
+     - ``fb0_odd.u_ram``
+   * - Clocks
+     - ``core_clk`` to ``core_clk``
+     - ``core_clk`` to ``core_clk``
+   * - Path group
+     - core_clk
+     - core_clk
+   * - Launch clock latency
+     - 316.8 ps
+     - 161.0 ps
+   * - Data path
+     - 250.3 ps, 3 cells
+     - 96.6 ps, 2 cells
+   * - Largest stage
+     - 115.5 ps, ``hold2412/Y``
+     - 54.4 ps, ``u_frame_reader.word_read[1]_reg/QN``
+   * - Hold buffers (HB cells)
+     - 1, 115.5 ps
+     - none
+   * - Capture clock latency
+     - 275.9 ps
+     - 208.9 ps
+   * - Uncertainty
+     - 28.2 ps
+     - 8.0 ps
+   * - Reconvergence pessimism
+     - 0.0 ps
+     - 17.9 ps
+   * - Library setup or hold
+     - -24.8 ps
+     - 50.0 ps
+   * - External delay
+     - 470.0 ps (input)
+     - none
+   * - Other corners
+     - TT +114.1 ps, FF +167.9 ps
+     - SS +36.7 ps, TT +23.8 ps
+
+Worst slack of each path group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path group
+     - Setup at SS
+     - Hold at FF
+   * - core_clk
+     - +18.7 ps
+     - +8.6 ps
+   * - cfg_clk
+     - +169.3 ps
+     - +11.7 ps
+   * - out_clk
+     - +822.9 ps
+     - +16.2 ps
+   * - evt_clk_n
+     - +500.3 ps
+     - +135.6 ps
+   * - evt_clk_s
+     - +474.3 ps
+     - +147.0 ps
+   * - path delay
+     - +155.9 ps
+     - no path
+
+Setup at SS, from ``timing/func/SS/setup.rpt`` line 373:
+
+.. code-block:: text
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                                   ...
+                                 0.4700    0.7868 v input external delay
+        1    5.8960    0.0372    0.0185    0.8053 v frame_end (in)
+        1    0.9267    0.0375    0.1155    0.9208 v hold2412/Y (HB4xp67_ASAP7_75t_R)
+        1   12.6891    0.0662    0.0488    0.9695 v input1907/Y (BUFx2_ASAP7_75t_L)
+        1    0.6255    0.0157    0.0675    1.0371 v _13741_/Y (AND2x2_ASAP7_75t_R)
+                       0.0157    0.0000    1.0371 v u_sequencer.end_strobe_reg/D (SDFHx1_ASAP7_75t_R)
+                                           1.0371   data arrival time
+
+                                 0.8330    0.8330   clock core_clk (rise edge)
+                                                   ...
+                       0.0150    0.0005    1.1089 ^ u_sequencer.end_strobe_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                -0.0282    1.0807   clock uncertainty
+                                 0.0000    1.0807   clock reconvergence pessimism
+                                -0.0248    1.0558   library setup time
+                                           1.0558   data required time
+                                           0.0187   slack (MET)
+
+Hold at FF, from ``timing/func/FF/hold.rpt`` line 245:
+
+.. code-block:: text
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                                   ...
+                       0.0104    0.0009    0.1610 ^ u_frame_reader.word_read[1]_reg/CLK (SDFHx1_ASAP7_75t_R)
+        2    8.8333    0.0670    0.0544    0.2154 ^ u_frame_reader.word_read[1]_reg/QN (SDFHx1_ASAP7_75t_R)
+        1    5.6035    0.0341    0.0410    0.2564 v _13877_/Y (NAND2x1_ASAP7_75t_R)
+                       0.0257    0.0012    0.2576 v fb0_odd.u_ram/ce_in (fakeram_256x128)
+                                           0.2576   data arrival time
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                                   ...
+                       0.0379    0.0148    0.2089 ^ fb0_odd.u_ram/clk (fakeram_256x128)
+                                 0.0080    0.2169   clock uncertainty
+                                -0.0179    0.1990   clock reconvergence pessimism
+                                 0.0500    0.2490   library hold time
+                                           0.2490   data required time
+                                           0.0086   slack (MET)
+
+shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Setup at SS
+     - Hold at FF
+   * - Slack
+     - +155.9 ps
+     - +8.6 ps
+   * - Startpoint
+     - ``ctl_enable[3]_reg``
+     - ``u_frame_reader.word_read[1]_reg``
+   * - Endpoint
+     - ``u_quadrant3``
+     - ``fb0_odd.u_ram``
+   * - Clocks
+     - ``core_clk`` to ``evt_clk_s``
+     - ``core_clk`` to ``core_clk``
+   * - Path group
+     - path delay (max_delay 400.0 ps)
+     - core_clk
+   * - Launch clock latency
+     - not counted
+     - 161.0 ps
+   * - Data path
+     - 245.0 ps, 3 cells
+     - 96.6 ps, 2 cells
+   * - Largest stage
+     - 128.7 ps, ``ctl_enable[3]_reg/QN``
+     - 54.4 ps, ``u_frame_reader.word_read[1]_reg/QN``
+   * - Capture clock latency
+     - not counted
+     - 208.9 ps
+   * - Uncertainty
+     - none
+     - 8.0 ps
+   * - Reconvergence pessimism
+     - none
+     - 17.9 ps
+   * - Library setup or hold
+     - 0.9 ps
+     - 50.0 ps
+   * - Other corners
+     - TT +242.0 ps, FF +285.0 ps
+     - SS +36.7 ps, TT +23.8 ps
+
+Worst slack of each path group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path group
+     - Setup at SS
+     - Hold at FF
+   * - core_clk
+     - +4766.9 ps
+     - +8.6 ps
+   * - cfg_clk
+     - +5059.7 ps
+     - +11.7 ps
+   * - out_clk
+     - +4925.9 ps
+     - +16.2 ps
+   * - evt_clk_n
+     - +4575.8 ps
+     - +135.6 ps
+   * - evt_clk_s
+     - +4557.7 ps
+     - +147.0 ps
+   * - path delay
+     - +155.9 ps
+     - no path
+
+Setup at SS, from ``timing/shift/SS/setup.rpt`` line 1:
+
+.. code-block:: text
+
+                       0.0191    0.0000    0.0000 ^ ctl_enable[3]_reg/CLK (SDFHx1_ASAP7_75t_R)
+        4    6.8283    0.0955    0.1287    0.1287 v ctl_enable[3]_reg/QN (SDFHx1_ASAP7_75t_R)
+        2    1.0896    0.0359    0.0273    0.1560 ^ _07409_/Y (INVx1_ASAP7_75t_L)
+        1   17.7843    0.1191    0.0626    0.2185 ^ place1806/Y (BUFx2_ASAP7_75t_L)
+                       0.1388    0.0265    0.2450 ^ u_quadrant3/ctl_enable (flx_quadrant)
+                                           0.2450   data arrival time
+
+                                 0.4000    0.4000   max_delay
+                                 0.0009    0.4009   library setup time
+                                           0.4009   data required time
+                                           0.1559   slack (MET)
+
+Hold at FF, from ``timing/shift/FF/hold.rpt`` line 242:
+
+.. code-block:: text
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                                   ...
+                       0.0104    0.0009    0.1610 ^ u_frame_reader.word_read[1]_reg/CLK (SDFHx1_ASAP7_75t_R)
+        2    8.8333    0.0670    0.0544    0.2154 ^ u_frame_reader.word_read[1]_reg/QN (SDFHx1_ASAP7_75t_R)
+        1    5.6035    0.0341    0.0410    0.2564 v _13877_/Y (NAND2x1_ASAP7_75t_R)
+                       0.0257    0.0012    0.2576 v fb0_odd.u_ram/ce_in (fakeram_256x128)
+                                           0.2576   data arrival time
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                                   ...
+                       0.0379    0.0148    0.2089 ^ fb0_odd.u_ram/clk (fakeram_256x128)
+                                 0.0080    0.2169   clock uncertainty
+                                -0.0179    0.1990   clock reconvergence pessimism
+                                 0.0500    0.2490   library hold time
+                                           0.2490   data required time
+                                           0.0086   slack (MET)
