@@ -277,6 +277,10 @@ extract afresh and are recorded in ``signoff.csv``.
      - 0
      - 0
 
+``make ci`` ran from a fresh clone of commit a5a9372 with an empty home folder (through ``.ci/run``)
+and ended ``ci: 12 passed, 0 failed`` in about 16 minutes, with the speed grade's steps
+``function_1200``, ``flow_1200`` and ``early_quadrant_1200`` beside the released ones.
+
 ``make ci`` ran from a fresh clone of commit 15f6e2b with an empty home folder (through ``.ci/run``)
 and ended ``ci: 9 passed, 0 failed``, with the release 1.1 step ``function_eco1``, in about 20
 minutes beside a sign-off run.

@@ -62,7 +62,7 @@ grade's configurations have not been run.
 | Speed grade 1.2 GHz: timing study, plan, review | run s1 (`runs/grade1200_study.rst`); plan in the specification's speed grade section, reviewed before its first flow run (rows 28 to 36) |
 | Speed grade layouts (`make layout-1200`) | run gq3 (partition): SIGNOFF PASS, 30 checks, recorded; run gt2 (top): 29 checks pass, `drc` and `record` open (`runs/grade1200_closure.rst`); routed and clock-structure pictures in `runs/` |
 | Speed grade own checks | scan flush (24 of 24 chains), four-state check, flat timing, clock report at SS and FF, layout targets (SLVT 0.69% and 0.29%) and the combined drop at the scaled SRAM power (1.48% VDD, 1.61% VSS) pass on gq3 and gt2 |
-| Speed grade in CI | the grade's `lock`, `design` and `bench` on its copy (`function_1200`), its partition through global placement with the CI checks (`flow_1200`) and `signoff run --early` on it (`early_quadrant_1200`), beside the released partition's |
+| Speed grade in CI | the grade's `lock`, `design` and `bench` on its copy (`function_1200`), its partition through global placement with the CI checks (`flow_1200`) and `signoff run --early` on it (`early_quadrant_1200`), beside the released partition's; `make ci` from a fresh clone of a5a9372 with an empty home: 12 passed, 0 failed, about 16 minutes |
 | Release 1.2 (`make signoff` from a fresh clone, `signoff run --release` on both grade levels) | open: not run |
 
 ## Targets and measured results
