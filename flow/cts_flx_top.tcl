@@ -138,7 +138,15 @@ foreach {side quadrants} {north {0 1} south {2 3}} {
 
 # the trunk, the H and each gate's net to its partition pin at double width and spacing on M6 and M7;
 # doubled on M4 and M5 too, their jogs broke the rectangle-only rule there (54 markers left by the router)
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# a setting of trunk_ndr_width "" keeps the default width there, with the double spacing
+if {![info exists trunk_ndr_width]} {
+  set trunk_ndr_width *2
+}
+if {$trunk_ndr_width eq ""} {
+  create_ndr -name clock_trunk -spacing {M6:M7 *2}
+} else {
+  create_ndr -name clock_trunk -width [list M6:M7 $trunk_ndr_width] -spacing {M6:M7 *2}
+}
 set trunk_nets [list [$core_net getName]]
 foreach net [$block getNets] {
   if {[string match clock_trunk_*_net [$net getName]]} {

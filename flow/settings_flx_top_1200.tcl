@@ -12,3 +12,8 @@ set eco_hold_margin 10.0
 
 # threshold voltages: a stage that leaves more than this share of SLVT cells stops
 set slvt_stop_pct 20.0
+
+# clock trunk: default width on M6 and M7, double spacing kept; the deck forbids a width there at an
+# even multiple of the minimum (M6.W.3, M7.W.3), and run gt2 took short trunk pieces on M6 and M7 at
+# twice the minimum (18 markers), where the released top kept its trunk on M4 and M5
+set trunk_ndr_width ""
