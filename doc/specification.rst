@@ -956,3 +956,19 @@ improvement moved the partition gates by 7 to 18 um after the trunk was
 built. In the grade's top, once the tree is built and legalized, each enable
 flop and its inverter are put in their gate's row beside it, legalized again
 and locked with the gate, and the clock-structure picture shows them there.
+
+Clock trunk
+~~~~~~~~~~~
+
+The top's trunk nets carry a non-default rule on M6 and M7. In release 1.0's
+top the router keeps the trunk on M4 and M5 at their default width, so the
+rule's double width never reaches the layout. In the grade's run gt2 the
+router took short pieces of the trunk near the H's centre and along its bar
+onto M6 and M7, drawn at twice the minimum width, and the kit's deck forbids
+a width there at an even multiple of the minimum (M6.W.3 and M7.W.3):
+sign-off's ``drc`` gave 18 markers. The grade's rule keeps the double spacing
+on M6 and M7 at the default width (``trunk_ndr_width`` in
+``flow/settings_flx_top_1200.tcl``), so every piece of the trunk is drawn at
+its layer's default width, as release 1.0's trunk is in fact routed, and its
+neighbours keep twice the spacing on M6 and M7. Releases 1.0 and 1.1 keep
+their rule.
