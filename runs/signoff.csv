@@ -45,6 +45,22 @@ flx_top,setup_slack_ns,0.163806
 flx_top,synth_cells,7526
 flx_top,timed_endpoints,6594
 flx_top,wire_length_um,129667
+flx_top_1200,bench_convert_cycles,1040
+flx_top_1200,bench_lanes,1
+flx_top_1200,cell_area_um2,1152.83
+flx_top_1200,convert_latency_cycles,16
+flx_top_1200,core_area_um2,47994.5
+flx_top_1200,die_area_um2,48982
+flx_top_1200,excepted_endpoints,348
+flx_top_1200,exceptions,18
+flx_top_1200,hold_slack_ns,0.010819
+flx_top_1200,max_delays_ns,8.1
+flx_top_1200,period_ns,0.833
+flx_top_1200,power_mw,149.275
+flx_top_1200,setup_slack_ns,0.100702
+flx_top_1200,synth_cells,7726
+flx_top_1200,timed_endpoints,6722
+flx_top_1200,wire_length_um,132797
 flx_top_eco1,bench_convert_cycles,1040
 flx_top_eco1,bench_lanes,1
 flx_top_eco1,cell_area_um2,1189
