@@ -575,6 +575,17 @@ derived in the specification's speed grade section. The top's budgets are
 unchanged, so the frame strobes keep 470 ps of input delay in an 833 ps
 period.
 
+The figures an integrator needs of the grade are those of its release build
+(runs gq4 and gt3, ``runs/grade1200_closure.rst``): ``core_clk`` reaches the
+four partition pins at 207.2 to 210.9 ps at SS and every core flop of both
+levels at 330.1 to 362.7 ps (skew 32.6 ps), the top keeps +10.8 ps of hold at
+FF at its ports and +100.7 ps of setup at SS, and the block takes 149.3 mW at
+the workload with 0.520 mW of leakage outside the partitions. The grade's
+top LEF is the 1.0 top's, byte for byte, so a floorplan made for 1.0 or 1.1
+takes it unchanged; its Liberty views, SPEF and netlist are its own and must
+replace the earlier release's together. The clock trunk of the grade's top
+keeps its double spacing on M6 and M7 at the layers' default width.
+
 Open items
 ----------
 

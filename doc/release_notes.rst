@@ -254,3 +254,236 @@ flow is the same, rebuilt it byte for byte. Commit 49497bf differs from that flo
 the patched bench copy in ``make eco1``. Later
 commits change documents and run records only. Release 1.0 stays the commit ebccb0d and its layout
 ``flx_top``, which ``make`` still rebuilds.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.2 GHz speed grade of the 1.1 block: ``core_clk`` at
+833 ps and ``cfg_clk`` at 1666 ps, still edge-aligned 2:1, with the function
+of release 1.1 (register map revision 1.1, ID ``0x464C5802``), the outline,
+pins, pin order and supply pins of the 1.0 top and partition, and the
+event and stream clocks, port budgets in ns and scan shift mode of the
+earlier releases. Both levels are implemented from RTL: the partition
+``flx_quadrant_1200`` and the top ``flx_top_1200``, whose cells are still
+``flx_quadrant`` and ``flx_top``. Releases 1.0 and 1.1 stay as they were,
+and ``make`` still rebuilds them.
+
+What changed
+~~~~~~~~~~~~
+
+- No RTL change. The grade is built from a copy of release 1.1's RTL (``rtl/``
+  with ``eco/flx_top_eco1.rtl.patch``); no path class of the timing study
+  (run s1, ``runs/grade1200_study.rst``) called for one.
+- Constraints of their own, ``constraints/*_1200.{func,shift}.sdc``: the
+  periods, and in the partition 420 ps of input delay on ``ctl_*`` and
+  ``core_rst_n`` and a 1500 ps bound on the event FIFO's words, as the
+  specification's speed grade section derives them.
+- Settings read after the released ones (``flow/settings_*_1200.tcl``): the
+  released partition outline, SLVT stop at 20% per stage, hold margins of 14
+  and 15 ps in the partition and 12 and 10 ps at the top, the gate-enable flops
+  locked beside their gates, and a clock trunk rule of double spacing at the
+  default width on M6 and M7.
+- Flow options, each empty for 1.0 and 1.1: ``PARTITION_DIR`` (the top built
+  on another partition's views), ``GRADE_SETTINGS``, ``SYNTH_VTS``,
+  ``ECO_SPLIT`` (``flow/eco_split.tcl``, the load split of a net whose routed
+  slew stays over its limit after repair), ``lock_gate_enables`` and
+  ``trunk_ndr_width``; the grade's make rules are in ``flow/grade1200.mk``.
+- Sign-off configurations ``signoff/flx_quadrant_1200.toml`` and
+  ``signoff/flx_top_1200.toml`` with the locked limits of each level, a
+  frozen comparison of ports, pins, pin order and outline against 1.0's
+  final databases, goals of 833 ps and of hold at the top, and the
+  grade's partition views under ``views/grade1200/`` held by ``[[rebuilt]]``.
+- ``make signoff`` builds and judges the grade beside 1.0 and 1.1, ``make
+  handoff`` collects it into ``build/handoff/grade1200/``, and ``make ci``
+  runs the grade's ``lock``, ``design`` and ``bench`` on its copy and its
+  partition through global placement with ``signoff run --early``.
+
+Layout and figures
+~~~~~~~~~~~~~~~~~~
+
+The figures are those of the release build: ``make signoff`` at 8 threads
+from a fresh clone of commit c7ab5ff, with ``build/`` a new empty folder,
+started once and run end to end (about three hours). Its grade layouts are
+runs gq4 and gt3 (``runs/grade1200_closure.rst``). The table's grade column
+is from the release runs on them; the 1.1 column from the same build's run
+of ``flx_top_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - release 1.1 top
+     - grade partition
+     - grade top
+   * - period
+     - 941 ps
+     - 833 ps
+     - 833 ps
+   * - setup, SS
+     - +153.0 ps
+     - +15.5 ps
+     - +100.7 ps
+   * - hold, FF
+     - +8.2 ps
+     - +13.6 ps (goal 10 ps)
+     - +10.8 ps (goal 5 ps)
+   * - SLVT share of logic cells
+     - 0.13%
+     - 0.69%
+     - 0.17%
+   * - static drop, VDD / VSS
+     - 0.87% / 1.00%
+     - 0.38% / 0.36% (limit 1%)
+     - 0.93% / 1.07% (limit 2%)
+   * - both levels, VDD / VSS
+     - 1.29% / 1.30%
+     -
+     - 1.48% / 1.61% at the scaled SRAM power (limit 3%)
+   * - core_clk over every core flop of both levels
+     - 337.9 to 370.0 ps, skew 32.1 ps
+     -
+     - 330.1 to 362.7 ps, skew 32.6 ps (FF 188.8 to 214.9 ps, 26.1 ps)
+   * - core_clk partition pins
+     - spread 7.0 ps
+     -
+     - 207.2 to 210.9 ps, spread 3.7 ps
+   * - gate enables, setup
+     - +481.4 to +541.5 ps
+     -
+     - +397.3 to +451.9 ps; each flop 0.59 to 1.35 um from its gate
+   * - power at the workload
+     - 140.87 mW
+     - 29.16 mW
+     - 149.28 mW with the four partitions
+   * - leakage
+     - 0.520 mW (cells 4.4 uW)
+     - 0.526 mW (cells 10.0 uW)
+     - 0.520 mW (cells 4.2 uW)
+   * - cells
+     - 13,200
+     - 23,831
+     - 12,778
+
+Setup at SS and hold at FF are sign-off's ``slack``, each the worst of the
+three corners. The
+grade's worst paths are in ``runs/worst_paths.rst``: the partition's setup
+is the divider lane's estimate check, and its hold an event input; the top's
+setup is ``frame_start`` at its 470 ps budget, and its hold ``axil_wdata[5]``
+into the register file. The leakage is the SRAM views' 515.6 uW at each level
+and the cells' share beside it (``tools/power_summary.py``). The SRAM views
+are typical only, so SRAM-related timing and power are estimates.
+
+Release build and release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run in the fresh clone of c7ab5ff
+     - Verdict
+   * - ``signoff run signoff/flx_quadrant.toml`` (``make signoff``)
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top.toml`` (``make signoff``)
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top_eco1.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_quadrant_1200.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_top_1200.toml`` (``make signoff``)
+     - SIGNOFF OPEN, 30 checks passed; ``record`` open, as listed in
+       ``signoff/pending`` at c7ab5ff (no recorded row for this layout)
+   * - own checks of ``make signoff``: scan flush of both partitions and of
+       the three tops (full chip), flat timing of the three tops at SS and
+       FF in both modes, clock report at SS and FF and layout targets of
+       every layout, combined drop of 1.0, 1.1 and the grade, four-state
+       check of the three RTL sets
+     - pass; ``make signoff`` exit 0
+   * - ``signoff run signoff/flx_quadrant_1200.toml --record``
+     - SIGNOFF PASS, 30 checks; its figures equal the recorded row of gq3
+   * - ``signoff run signoff/flx_top_1200.toml --record``
+     - SIGNOFF PASS, 30 checks (``record`` not applicable while recording); the
+       row of ``flx_top_1200`` in ``runs/signoff.csv``
+   * - ``signoff run signoff/flx_quadrant_1200.toml --release``
+     - SIGNOFF PASS, 31 checks, ``record`` within 2% of the row
+   * - ``signoff run signoff/flx_top_1200.toml --release``
+     - SIGNOFF PASS, 31 checks, ``record`` within 2% of the row
+
+The record runs and release runs ran in the same clone after ``make
+signoff``, on its databases, with the pending row of the top's record
+removed; each had its own ``--out`` folder. ``--release`` takes no
+``--record``, so each level had a record run first.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the same clone collected the grade into
+``build/handoff/grade1200/``, under the cell names ``flx_quadrant`` and
+``flx_top``, with the SDC of each level by mode. Its partition LEF and
+Liberty are those committed under ``views/grade1200/``, which sign-off's
+``rebuilt`` holds equal to the built ones. The grade's top LEF is the 1.0
+top's, byte for byte; its partition LEF differs from 1.0's only in the
+extent of two obstruction rectangles.
+
+.. list-table:: Files of ``grade1200/``, from the release build, in bytes
+   :header-rows: 1
+   :widths: 50 50
+
+   * - File
+     - Size
+   * - ``flx_quadrant.gds``
+     - 29,238,412
+   * - ``flx_quadrant.lef``
+     - 31,647
+   * - ``flx_quadrant_ss.lib, _tt.lib, _ff.lib``
+     - 177,871 / 177,538 / 177,382
+   * - ``flx_quadrant.v``
+     - 5,139,062
+   * - ``flx_quadrant.spef``
+     - 30,108,057
+   * - ``flx_quadrant.func.sdc, .shift.sdc``
+     - 5,715 / 5,268
+   * - ``flx_top.gds``
+     - 58,423,970
+   * - ``flx_top.lef``
+     - 55,513
+   * - ``flx_top_ss.lib, _tt.lib, _ff.lib``
+     - 257,664 / 257,381 / 257,119
+   * - ``flx_top.v``
+     - 9,278,227
+   * - ``flx_top.spef``
+     - 18,509,436
+   * - ``flx_top.func.sdc, .shift.sdc``
+     - 7,060 / 6,841
+
+The 1.0 files of the same ``make handoff`` have the sizes of release 1.0's
+table, the SPEF files two bytes apart for their date.
+
+Open items
+~~~~~~~~~~
+
+- The combined drop of both levels is a bound: sign-off takes the locked
+  SRAM power, and ``make targets-1200`` multiplies both levels' drops by 1.13
+  for the grade's SRAM power at 833 ps.
+- The partition needs its own repair step for one net whose routed slew
+  stays over its limit after ``repair_design`` (``flow/eco_split.tcl``).
+- Sign-off's ``drc`` runs the deck on 36 of the partition's 100 windows and
+  100 of the top's 500, drawn by seed. For the
+  grade's top the DEF was read as well: every non-default rule has the
+  default width on M6 and M7.
+- The partition's control mutants reach 19 of 20 by the design's own bench:
+  ``u_rmw_pipe.accumulate_valid`` stuck at 0 in the busy term survives. The
+  lane survivors of release 1.0 stay unproven.
+- The open items of release 1.1 stand.
+
+Release 1.2 commit
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the commit that adds this section; the README names it. The
+layouts of runs gq4 and gt3 were built by the flow of commit c7ab5ff, in the
+release build quoted above. Commit 2665353 adds the grade top's recorded row
+to ``runs/signoff.csv`` and empties ``signoff/pending``, as the record runs
+left them in the clone, and the later commits change documents and run
+records only; no layout stage reads any of them. Releases 1.0 (ebccb0d) and
+1.1 (e0469ec) stay as they were.

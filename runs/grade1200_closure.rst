@@ -169,3 +169,83 @@ window, and this is left open.
 
 .. image:: flx_top_1200_clock_structure.png
    :width: 45%
+
+Clock trunk rule and the release build
+--------------------------------------
+
+Sign-off's ``drc`` of gt2 gave 18 markers, 14 of rule M6.W.3 and 4 of
+M7.W.3: short pieces of the ``core_clk`` trunk near the H's centre (about
+x 120.5 to 120.8 um, y 90.5 to 97.1 um) and along its bar (y about 100 um,
+x 71 to 112 um) that the router had taken onto M6 and M7 at the trunk rule's
+double width, 64 nm, where the deck forbids a width at an even multiple of
+the minimum. The released top never routed its trunk on M6 or M7, so its
+rule never reached the layout. The grade's top keeps the rule's double
+spacing on M6 and M7 at their default width (``trunk_ndr_width`` empty in
+``flow/settings_flx_top_1200.tcl``, commit 578f954); 1.0 and 1.1 keep their
+rule and rebuild unchanged.
+
+Runs gq4 and gt3 are the release build: ``make signoff`` at 8 threads from a
+fresh clone of commit c7ab5ff, with ``build/`` a new empty folder, which
+rebuilt 1.0, the 1.1 ECO and both levels of the grade from the committed
+files and judged all five layouts. gq4's sign-off figures equal gq3's
+recorded row in ``signoff.csv`` to every digit (setup +15.5 ps at SS, hold
++13.6 ps at FF, 29.159 mW, 23,831 cells). gt3 is a new layout: it was placed
+on gq4's views from synthesis on, where gt2 had kept gt1's floorplan and
+placement. Its DEF writes every non-default rule at the default width of M6
+and M7 (32 nm), the trunk's with 64 nm of spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of gt3
+     - WNS (ps)
+     - Hold WNS (ps)
+   * - global route, before repair
+     - +78.5
+     - +2.2
+   * - global route, after 14 hold buffers
+     - +77.4
+     - +12.1
+   * - detailed route, ECO stage
+     - +95.0
+     - +8.2
+   * - final
+     - +95.6
+     - +12.2
+
+Detailed routing ended with 0 violations. Sign-off of gt3 (``make signoff``'s
+plain run) passed 30 checks, ``drc`` among them (0 markers judged on the 100
+windows drawn), and left only ``record`` open, as listed then. After a
+record run of each level in the same clone, ``signoff run --release`` gave
+SIGNOFF PASS on both, 31 checks each (``signoff_flx_quadrant_1200.txt``,
+``signoff_flx_top_1200.txt``). Setup is
++100.7 ps at SS (``frame_start`` at its 470 ps budget into
+``u_sequencer.start_strobe_reg``) and hold +10.8 ps at FF (``axil_wdata[5]``
+into ``u_axil_regs.write_data[5]_reg``); 12,778 cells, SLVT 0.17% of the
+8,483 logic cells, 149.28 mW with the four partitions, static drop 0.93% on
+VDD and 1.07% on VSS, clock slew 31.4 ps at TT.
+
+Own checks of gq4 and gt3 in the same run: scan flush PASS (24 of 24 chains,
+12,149 flops, full chip), four-state check PASS, layout targets PASS,
+combined drop at the scaled SRAM power PASS (1.48% VDD, 1.61% VSS), clock
+report PASS at SS and FF, flat timing PASS::
+
+  mode   corner  setup_wns_ps  hold_wns_ps  failing_setup/hold  result
+  func   SS      123.6         26.6         0/0                 pass
+  func   FF      322.4         10.8         0/0                 pass
+  shift  SS      446.7         32.1         0/0                 pass
+  shift  FF      556.1         10.8         0/0                 pass
+
+The clock report of gt3 at SS: partition pins 207.2 to 210.9 ps (spread
+3.7 ps; FF 121.1 to 123.7 ps), core_clk over the top's 1,025 flops and the
+partitions' flops together 330.1 to 362.7 ps with 32.6 ps of skew (FF 188.8
+to 214.9 ps, 26.1 ps), cfg_clk 327.9 to 335.3 ps (skew 7.4 ps), evt_clk_n
+and evt_clk_s at most 273.8 and 288.4 ps (skew 10.9 and 10.1 ps), out_clk at
+most 172.6 ps (skew 5.0 ps), gate enables +397.3 to +451.9 ps. The top's own
+core flops (330.1 to 358.5 ps) now lie inside the partition flops' window
+(338.3 to 362.7 ps), and gt2's block skew of 81.1 ps does not recur; the
+cause in gt2 was not traced further than its kept placement. The enable flops were locked beside their gates as in gt2 (0.59
+to 1.35 um, their inverters 0.32 to 1.51 um).
+
+The pictures above are gt3's (``build/flx_top_1200/routed.png`` and ``make
+clock-picture LEVEL=flx_top TARGETS_BUILD=build/flx_top_1200``).

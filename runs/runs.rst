@@ -276,6 +276,28 @@ extract afresh and are recorded in ``signoff.csv``.
      - +1.5
      - 0
      - 0
+   * - gq4, release build of the grade partition
+     - flx_quadrant_1200
+     - final, extracted
+     - 23,831
+     - 2,914
+     - 58.1%
+     - +15.5
+     - 0
+     - +15.0
+     - 0
+     - 0
+   * - gt3, release build of the grade top, trunk at default width on M6 and M7
+     - flx_top_1200
+     - final, extracted
+     - 12,778
+     - 1,278
+     - 13.4%
+     - +95.6
+     - 0
+     - +12.2
+     - 0
+     - 0
 
 ``make ci`` ran from a fresh clone of commit a5a9372 with an empty home folder (through ``.ci/run``)
 and ended ``ci: 12 passed, 0 failed`` in about 16 minutes, with the speed grade's steps
@@ -303,7 +325,10 @@ tree <partition_clock_tree.rst>`_, `first routed partition <first_route.rst>`_, 
 
 Run s1 is the speed grade's timing study (`record <grade1200_study.rst>`_), and runs gq1 to gq3
 and gt1 onward its closure (`record <grade1200_closure.rst>`_), each ``make gds`` at 8 threads on the
-way from commit 92d0913; gq3 and gt2 were made from the files of commit 279f412.
+way from commit 92d0913; gq3 and gt2 were made from the files of commit 279f412. Runs gq4 and gt3
+are the release build: ``make signoff`` at 8 threads from a fresh clone of commit c7ab5ff, with
+``build/`` a new empty folder, run once end to end in about three hours, which also rebuilt 1.0 and
+the 1.1 ECO and judged all five layouts.
 
 Runs e1 and e2 changed t9's final database into release 1.1's top by ``make eco1`` at 8 threads;
 e1 lost the router's patches and overloaded a scan-enable net, and e2 is the release 1.1 layout

@@ -1,6 +1,35 @@
 Full sign-off runs
 ==================
 
+Release 1.2
+-----------
+
+``make signoff`` ran at 8 threads from a fresh clone of commit c7ab5ff with ``build/`` a new empty
+folder, once and end to end (01:33 to 04:32), and ended with exit 0. Its five sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``flx_quadrant``
+     - SIGNOFF PASS, 30 checks (setup +32.7 ps, hold +10.7 ps, 27.37 mW)
+   * - ``flx_top``
+     - SIGNOFF PASS, 30 checks (setup +163.8 ps, hold +2.3 ps, 140.83 mW)
+   * - ``flx_top_eco1``
+     - SIGNOFF PASS, 31 checks (setup +153.0 ps, hold +8.2 ps, 140.87 mW)
+   * - ``flx_quadrant_1200`` (run gq4)
+     - SIGNOFF PASS, 31 checks (setup +15.5 ps, hold +13.6 ps, 29.16 mW)
+   * - ``flx_top_1200`` (run gt3)
+     - SIGNOFF OPEN, 30 checks passed, ``record`` open as listed in ``signoff/pending``
+       (setup +100.7 ps, hold +10.8 ps, 149.28 mW)
+
+The 1.0 and 1.1 figures equal their recorded rows. In the same clone, on the same databases,
+``signoff run --record`` on each grade level (SIGNOFF PASS, 30 checks each; the partition's row
+unchanged, the top's row new) was followed by ``signoff run --release`` on each, with the pending
+row removed: SIGNOFF PASS, 31 checks each, ``record`` within 2% of the rows. The release runs'
+verdict lines are in ``signoff_flx_quadrant_1200.txt`` and ``signoff_flx_top_1200.txt``.
+
 Release 1.1
 -----------
 

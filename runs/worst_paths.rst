@@ -1,5 +1,5 @@
-Worst paths of runs q13 and t9
-==============================
+Worst paths of the released layouts
+===================================
 
 The worst setup path at SS and the worst hold path at FF of each mode are listed below as the
 sign-off tool timed them on the layouts of release 1.0. They come from the tool's own reports of the
@@ -846,14 +846,15 @@ Hold at FF, from ``timing/shift/FF/hold.rpt`` line 1:
                                            0.1764   data required time
                                            0.0082   slack (MET)
 
-The two sections after this paragraph are the 1.2 GHz grade's, from its sign-off runs on gq3
-(``signoff run --record``) and gt2 (a plain run, whose ``drc`` failed; timing is not affected), by
-``tools/worst_paths.py``. The partition's worst setup path is now the lane's estimate check, no
-longer the reset, and its worst hold path an event input. The top's worst setup path is the frame
-strobe at its 470 ps budget in the 833 ps period, and its worst hold path the frame reader's word
-count into a frame-buffer SRAM.
+The two sections after this paragraph are the 1.2 GHz grade's, from its release runs on gq4 and
+gt3 (``signoff run --release``, each with its own ``--out`` folder, in the fresh clone of c7ab5ff
+after ``make signoff``), by ``tools/worst_paths.py``. The partition's worst setup path is the lane's
+estimate check, no longer the reset, and its worst hold path an event input; both are the paths of
+gq3, to the digit. The top's worst setup path is the frame strobe ``frame_start`` at its 470 ps
+budget in the 833 ps period, and its worst hold path an AXI4-Lite write-data input into the
+register file.
 
-flx_quadrant_1200, build/signoff/flx_quadrant_1200
+flx_quadrant_1200, build/release/flx_quadrant_1200
 --------------------------------------------------
 
 Sign-off verdict PASS. Setup is shown at SS and hold at FF, each the worst path over
@@ -1101,10 +1102,10 @@ Hold at FF, from ``timing/shift/FF/hold.rpt`` line 201:
                                            0.0873   data required time
                                            0.0136   slack (MET)
 
-flx_top_1200, build/signoff/flx_top_1200
+flx_top_1200, build/release/flx_top_1200
 ----------------------------------------
 
-Sign-off verdict FAIL. Setup is shown at SS and hold at FF, each the worst path over
+Sign-off verdict PASS. Setup is shown at SS and hold at FF, each the worst path over
 every path group of its report.
 
 func
@@ -1118,50 +1119,47 @@ func
      - Setup at SS
      - Hold at FF
    * - Slack
-     - +18.7 ps
-     - +8.6 ps
+     - +100.7 ps
+     - +10.8 ps
    * - Startpoint
-     - ``frame_end``
-     - ``u_frame_reader.word_read[1]_reg``
+     - ``frame_start``
+     - ``axil_wdata[5]``
    * - Endpoint
-     - ``u_sequencer.end_strobe_reg``
-     - ``fb0_odd.u_ram``
+     - ``u_sequencer.start_strobe_reg``
+     - ``u_axil_regs.write_data[5]_reg``
    * - Clocks
      - ``core_clk`` to ``core_clk``
-     - ``core_clk`` to ``core_clk``
+     - ``cfg_clk`` to ``cfg_clk``
    * - Path group
      - core_clk
-     - core_clk
+     - cfg_clk
    * - Launch clock latency
-     - 316.8 ps
-     - 161.0 ps
+     - 345.9 ps
+     - 153.0 ps
    * - Data path
-     - 250.3 ps, 3 cells
-     - 96.6 ps, 2 cells
+     - 143.8 ps, 2 cells
+     - 44.0 ps, 2 cells
    * - Largest stage
-     - 115.5 ps, ``hold2412/Y``
-     - 54.4 ps, ``u_frame_reader.word_read[1]_reg/QN``
-   * - Hold buffers (HB cells)
-     - 1, 115.5 ps
-     - none
+     - 51.5 ps, ``input1906/Y``
+     - 20.7 ps, ``_09614_/Y``
    * - Capture clock latency
-     - 275.9 ps
-     - 208.9 ps
+     - 292.2 ps
+     - 173.0 ps
    * - Uncertainty
      - 28.2 ps
      - 8.0 ps
    * - Reconvergence pessimism
      - 0.0 ps
-     - 17.9 ps
+     - 0.0 ps
    * - Library setup or hold
-     - -24.8 ps
-     - 50.0 ps
+     - -36.5 ps
+     - 5.1 ps
    * - External delay
      - 470.0 ps (input)
-     - none
+     - 0.0 ps (input)
    * - Other corners
-     - TT +114.1 ps, FF +167.9 ps
-     - SS +36.7 ps, TT +23.8 ps
+     - TT +177.4 ps, FF +218.5 ps
+     - SS +30.2 ps, TT +19.8 ps
 
 Worst slack of each path group:
 
@@ -1172,68 +1170,68 @@ Worst slack of each path group:
    * - Path group
      - Setup at SS
      - Hold at FF
-   * - core_clk
-     - +18.7 ps
-     - +8.6 ps
    * - cfg_clk
-     - +169.3 ps
-     - +11.7 ps
+     - +217.4 ps
+     - +10.8 ps
+   * - core_clk
+     - +100.7 ps
+     - +12.2 ps
    * - out_clk
-     - +822.9 ps
-     - +16.2 ps
-   * - evt_clk_n
-     - +500.3 ps
-     - +135.6 ps
+     - +828.2 ps
+     - +13.1 ps
    * - evt_clk_s
-     - +474.3 ps
-     - +147.0 ps
+     - +496.1 ps
+     - +139.4 ps
+   * - evt_clk_n
+     - +482.2 ps
+     - +146.3 ps
    * - path delay
-     - +155.9 ps
+     - +146.8 ps
      - no path
 
-Setup at SS, from ``timing/func/SS/setup.rpt`` line 373:
+Setup at SS, from ``timing/func/SS/setup.rpt`` line 378:
 
 .. code-block:: text
 
                                  0.0000    0.0000   clock core_clk (rise edge)
                                                    ...
-                                 0.4700    0.7868 v input external delay
-        1    5.8960    0.0372    0.0185    0.8053 v frame_end (in)
-        1    0.9267    0.0375    0.1155    0.9208 v hold2412/Y (HB4xp67_ASAP7_75t_R)
-        1   12.6891    0.0662    0.0488    0.9695 v input1907/Y (BUFx2_ASAP7_75t_L)
-        1    0.6255    0.0157    0.0675    1.0371 v _13741_/Y (AND2x2_ASAP7_75t_R)
-                       0.0157    0.0000    1.0371 v u_sequencer.end_strobe_reg/D (SDFHx1_ASAP7_75t_R)
-                                           1.0371   data arrival time
+                                 0.4700    0.8159 ^ input external delay
+        1   12.8601    0.1024    0.0508    0.8667 ^ frame_start (in)
+        1    6.7907    0.0488    0.0515    0.9182 ^ input1906/Y (BUFx2_ASAP7_75t_L)
+        1    0.5500    0.0189    0.0415    0.9597 ^ _13740_/Y (AND2x2_ASAP7_75t_R)
+                       0.0189    0.0000    0.9597 ^ u_sequencer.start_strobe_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.9597   data arrival time
 
                                  0.8330    0.8330   clock core_clk (rise edge)
                                                    ...
-                       0.0150    0.0005    1.1089 ^ u_sequencer.end_strobe_reg/CLK (SDFHx1_ASAP7_75t_R)
-                                -0.0282    1.0807   clock uncertainty
-                                 0.0000    1.0807   clock reconvergence pessimism
-                                -0.0248    1.0558   library setup time
-                                           1.0558   data required time
-                                           0.0187   slack (MET)
+                       0.0176    0.0009    1.1252 ^ u_sequencer.start_strobe_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                -0.0282    1.0969   clock uncertainty
+                                 0.0000    1.0969   clock reconvergence pessimism
+                                -0.0365    1.0604   library setup time
+                                           1.0604   data required time
+                                           0.1007   slack (MET)
 
-Hold at FF, from ``timing/func/FF/hold.rpt`` line 245:
+Hold at FF, from ``timing/func/FF/hold.rpt`` line 4:
 
 .. code-block:: text
 
-                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock cfg_clk (rise edge)
                                                    ...
-                       0.0104    0.0009    0.1610 ^ u_frame_reader.word_read[1]_reg/CLK (SDFHx1_ASAP7_75t_R)
-        2    8.8333    0.0670    0.0544    0.2154 ^ u_frame_reader.word_read[1]_reg/QN (SDFHx1_ASAP7_75t_R)
-        1    5.6035    0.0341    0.0410    0.2564 v _13877_/Y (NAND2x1_ASAP7_75t_R)
-                       0.0257    0.0012    0.2576 v fb0_odd.u_ram/ce_in (fakeram_256x128)
-                                           0.2576   data arrival time
+                                 0.0000    0.1530 v input external delay
+        1    6.4627    0.0196    0.0089    0.1619 v axil_wdata[5] (in)
+        1    1.7129    0.0077    0.0144    0.1763 v input1894/Y (BUFx2_ASAP7_75t_L)
+        1    0.5932    0.0075    0.0207    0.1969 v _09614_/Y (OA211x2_ASAP7_75t_R)
+                       0.0075    0.0000    0.1970 v u_axil_regs.write_data[5]_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.1970   data arrival time
 
-                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock cfg_clk (rise edge)
                                                    ...
-                       0.0379    0.0148    0.2089 ^ fb0_odd.u_ram/clk (fakeram_256x128)
-                                 0.0080    0.2169   clock uncertainty
-                                -0.0179    0.1990   clock reconvergence pessimism
-                                 0.0500    0.2490   library hold time
-                                           0.2490   data required time
-                                           0.0086   slack (MET)
+                       0.0162    0.0037    0.1730 ^ u_axil_regs.write_data[5]_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0080    0.1810   clock uncertainty
+                                 0.0000    0.1810   clock reconvergence pessimism
+                                 0.0051    0.1862   library hold time
+                                           0.1862   data required time
+                                           0.0108   slack (MET)
 
 shift
 ~~~~~
@@ -1246,44 +1244,47 @@ shift
      - Setup at SS
      - Hold at FF
    * - Slack
-     - +155.9 ps
-     - +8.6 ps
+     - +146.8 ps
+     - +10.8 ps
    * - Startpoint
      - ``ctl_enable[3]_reg``
-     - ``u_frame_reader.word_read[1]_reg``
+     - ``axil_wdata[5]``
    * - Endpoint
      - ``u_quadrant3``
-     - ``fb0_odd.u_ram``
+     - ``u_axil_regs.write_data[5]_reg``
    * - Clocks
      - ``core_clk`` to ``evt_clk_s``
-     - ``core_clk`` to ``core_clk``
+     - ``cfg_clk`` to ``cfg_clk``
    * - Path group
      - path delay (max_delay 400.0 ps)
-     - core_clk
+     - cfg_clk
    * - Launch clock latency
      - not counted
-     - 161.0 ps
+     - 153.0 ps
    * - Data path
-     - 245.0 ps, 3 cells
-     - 96.6 ps, 2 cells
+     - 254.1 ps, 3 cells
+     - 44.0 ps, 2 cells
    * - Largest stage
-     - 128.7 ps, ``ctl_enable[3]_reg/QN``
-     - 54.4 ps, ``u_frame_reader.word_read[1]_reg/QN``
+     - 130.4 ps, ``ctl_enable[3]_reg/QN``
+     - 20.7 ps, ``_09614_/Y``
    * - Capture clock latency
      - not counted
-     - 208.9 ps
+     - 173.0 ps
    * - Uncertainty
      - none
      - 8.0 ps
    * - Reconvergence pessimism
      - none
-     - 17.9 ps
+     - 0.0 ps
    * - Library setup or hold
      - 0.9 ps
-     - 50.0 ps
+     - 5.1 ps
+   * - External delay
+     - none
+     - 0.0 ps (input)
    * - Other corners
-     - TT +242.0 ps, FF +285.0 ps
-     - SS +36.7 ps, TT +23.8 ps
+     - TT +233.2 ps, FF +276.3 ps
+     - SS +30.2 ps, TT +19.8 ps
 
 Worst slack of each path group:
 
@@ -1294,58 +1295,59 @@ Worst slack of each path group:
    * - Path group
      - Setup at SS
      - Hold at FF
-   * - core_clk
-     - +4766.9 ps
-     - +8.6 ps
    * - cfg_clk
-     - +5059.7 ps
-     - +11.7 ps
+     - +5054.7 ps
+     - +10.8 ps
+   * - core_clk
+     - +4779.2 ps
+     - +12.2 ps
    * - out_clk
-     - +4925.9 ps
-     - +16.2 ps
-   * - evt_clk_n
-     - +4575.8 ps
-     - +135.6 ps
+     - +4931.6 ps
+     - +13.1 ps
    * - evt_clk_s
-     - +4557.7 ps
-     - +147.0 ps
+     - +4573.5 ps
+     - +139.4 ps
+   * - evt_clk_n
+     - +4549.9 ps
+     - +146.3 ps
    * - path delay
-     - +155.9 ps
+     - +146.8 ps
      - no path
 
 Setup at SS, from ``timing/shift/SS/setup.rpt`` line 1:
 
 .. code-block:: text
 
-                       0.0191    0.0000    0.0000 ^ ctl_enable[3]_reg/CLK (SDFHx1_ASAP7_75t_R)
-        4    6.8283    0.0955    0.1287    0.1287 v ctl_enable[3]_reg/QN (SDFHx1_ASAP7_75t_R)
-        2    1.0896    0.0359    0.0273    0.1560 ^ _07409_/Y (INVx1_ASAP7_75t_L)
-        1   17.7843    0.1191    0.0626    0.2185 ^ place1806/Y (BUFx2_ASAP7_75t_L)
-                       0.1388    0.0265    0.2450 ^ u_quadrant3/ctl_enable (flx_quadrant)
-                                           0.2450   data arrival time
+                       0.0195    0.0000    0.0000 ^ ctl_enable[3]_reg/CLK (SDFHx1_ASAP7_75t_R)
+        4    7.1284    0.0988    0.1304    0.1304 v ctl_enable[3]_reg/QN (SDFHx1_ASAP7_75t_R)
+        2    1.0647    0.0361    0.0280    0.1584 ^ _07409_/Y (INVx1_ASAP7_75t_L)
+        1   20.9601    0.1392    0.0706    0.2290 ^ place1803/Y (BUFx2_ASAP7_75t_L)
+                       0.1542    0.0251    0.2541 ^ u_quadrant3/ctl_enable (flx_quadrant)
+                                           0.2541   data arrival time
 
                                  0.4000    0.4000   max_delay
                                  0.0009    0.4009   library setup time
                                            0.4009   data required time
-                                           0.1559   slack (MET)
+                                           0.1468   slack (MET)
 
-Hold at FF, from ``timing/shift/FF/hold.rpt`` line 242:
+Hold at FF, from ``timing/shift/FF/hold.rpt`` line 1:
 
 .. code-block:: text
 
-                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock cfg_clk (rise edge)
                                                    ...
-                       0.0104    0.0009    0.1610 ^ u_frame_reader.word_read[1]_reg/CLK (SDFHx1_ASAP7_75t_R)
-        2    8.8333    0.0670    0.0544    0.2154 ^ u_frame_reader.word_read[1]_reg/QN (SDFHx1_ASAP7_75t_R)
-        1    5.6035    0.0341    0.0410    0.2564 v _13877_/Y (NAND2x1_ASAP7_75t_R)
-                       0.0257    0.0012    0.2576 v fb0_odd.u_ram/ce_in (fakeram_256x128)
-                                           0.2576   data arrival time
+                                 0.0000    0.1530 v input external delay
+        1    6.4627    0.0196    0.0089    0.1619 v axil_wdata[5] (in)
+        1    1.7129    0.0077    0.0144    0.1763 v input1894/Y (BUFx2_ASAP7_75t_L)
+        1    0.5932    0.0075    0.0207    0.1969 v _09614_/Y (OA211x2_ASAP7_75t_R)
+                       0.0075    0.0000    0.1970 v u_axil_regs.write_data[5]_reg/D (SDFHx1_ASAP7_75t_R)
+                                           0.1970   data arrival time
 
-                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock cfg_clk (rise edge)
                                                    ...
-                       0.0379    0.0148    0.2089 ^ fb0_odd.u_ram/clk (fakeram_256x128)
-                                 0.0080    0.2169   clock uncertainty
-                                -0.0179    0.1990   clock reconvergence pessimism
-                                 0.0500    0.2490   library hold time
-                                           0.2490   data required time
-                                           0.0086   slack (MET)
+                       0.0162    0.0037    0.1730 ^ u_axil_regs.write_data[5]_reg/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0080    0.1810   clock uncertainty
+                                 0.0000    0.1810   clock reconvergence pessimism
+                                 0.0051    0.1862   library hold time
+                                           0.1862   data required time
+                                           0.0108   slack (MET)

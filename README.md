@@ -26,15 +26,19 @@ changes are patches in `eco/` that the build applies to copies of `rtl/` and `tb
 (method in `doc/eco.rst`). The partitions keep the released `flx_quadrant`. Run e2 (`make eco1`
 from the files of commit a322d88) gives SIGNOFF PASS under `signoff run --record` (30 checks,
 `runs/eco1.rst`), with 616 cells added, 177 removed, none moved and 1,260 nets rerouted, hold at
-FF +8.2 ps (1.0: +2.3 ps) and setup +153.0 ps (1.0: +163.8 ps). `make signoff` from a fresh clone rebuilt 1.0 and the ECO byte for byte and judged all three layouts; release 1.1's release runs are under Status below.
+FF +8.2 ps (1.0: +2.3 ps) and setup +153.0 ps (1.0: +163.8 ps). `make signoff` from a fresh clone rebuilt 1.0 and the ECO byte for byte and judged all three layouts; release 1.1's release runs are under Status below. The release 1.2 build, `make signoff` run once end to end from a fresh clone of c7ab5ff, rebuilt and judged the 1.1 top again in one run: SIGNOFF PASS, 31 checks.
 
-Release 1.2, a 1.2 GHz speed grade of the 1.1 block (`core_clk` 833 ps, `cfg_clk` 1666 ps), is
+Release 1.2 (notes in `doc/release_notes.rst`) is a 1.2 GHz speed grade of the 1.1 block (`core_clk` 833 ps, `cfg_clk` 1666 ps),
 implemented at both levels from the 1.1 RTL by the released flow, in build folders of its own
 (`build/flx_quadrant_1200`, `build/flx_top_1200`), with the grade's constraints and settings beside
 the released ones (plan and its review: the specification's speed grade section, rows 28 to 36 of
-`doc/design_review.rst`). No RTL change was needed. Its partition (run gq3) gives SIGNOFF PASS under `signoff run --record` (30 checks; setup +15.5 ps at SS, hold +13.6 ps at FF, 0.69% SLVT). Its top (run gt2) passes 29 checks with setup +18.7 ps at SS and hold +8.6 ps at FF, and fails `drc` on 18 width markers of M6 and M7 wires at twice the minimum width near the H's centre (listed in `signoff/pending`), so the grade is **not signed off**. **Release 1.2 is not released
-yet**: `make signoff` from a fresh clone of a release commit and `signoff run --release` on the
-grade's configurations have not been run.
+`doc/design_review.rst`). No RTL change was needed. `make signoff` ran once, end to end, from a fresh
+clone of commit c7ab5ff with `build/` a new empty folder: it rebuilt 1.0, the 1.1 ECO and the grade
+(runs gq4 and gt3) and judged all five layouts (four SIGNOFF PASS; the grade's top SIGNOFF OPEN with
+only its `record` open, as then listed), and every own check passed. After a record run of each grade level, the grade's
+partition gives SIGNOFF PASS under `signoff run --release` (setup +15.5 ps at SS, hold +13.6 ps at
+FF, 0.69% SLVT) and its top SIGNOFF PASS as well (setup +100.7 ps at SS, hold +10.8 ps at FF, 0.17% SLVT,
+149.3 mW). Release 1.2 is **signed off** at both levels. The grade's figures below come from that build; the release commit is named under Status.
 
 ## Status
 
@@ -60,10 +64,10 @@ grade's configurations have not been run.
 | `make signoff` from a clean checkout, with the ECO | fresh clone of 38dbfce (runs and sign-off files of 15f6e2b pulled in before its sign-off runs; no layout stage reads them), `build/` a new folder: both levels and the ECO rebuilt byte-equal to runs q13, t9 and e2 (GDS time stamps and the SPEF date aside); SIGNOFF PASS for `flx_quadrant` and `flx_top` (30 checks each); `flx_top_eco1` failed the nine checks that run the bench, since `make eco1` did not write the patched bench copy (fixed in 49497bf); every own check on both tops passed but the 1.1 combined drop, which needs that run's `ir`; after the fix, in the same clone, `make eco1` wrote only the bench copy and the `flx_top_eco1` sign-off run was repeated: SIGNOFF PASS, 31 checks, and the combined drop of the 1.1 top passed (1.29% VDD, 1.30% VSS) |
 | Release 1.1 (`signoff run --release` on `flx_quadrant` and `flx_top_eco1`) | in the fresh clone: `flx_quadrant` SIGNOFF PASS, 30 checks; `flx_top_eco1` SIGNOFF PASS, 31 checks; see `doc/release_notes.rst` |
 | Speed grade 1.2 GHz: timing study, plan, review | run s1 (`runs/grade1200_study.rst`); plan in the specification's speed grade section, reviewed before its first flow run (rows 28 to 36) |
-| Speed grade layouts (`make layout-1200`) | run gq3 (partition): SIGNOFF PASS, 30 checks, recorded; run gt2 (top): 29 checks pass, `drc` and `record` open (`runs/grade1200_closure.rst`); routed and clock-structure pictures in `runs/` |
-| Speed grade own checks | scan flush (24 of 24 chains), four-state check, flat timing, clock report at SS and FF, layout targets (SLVT 0.69% and 0.29%) and the combined drop at the scaled SRAM power (1.48% VDD, 1.61% VSS) pass on gq3 and gt2 |
+| Speed grade layouts (`make layout-1200`) | development runs gq3 (partition, SIGNOFF PASS, recorded) and gt2 (top, `drc` failed on 18 M6/M7 width markers of the trunk, fixed by the grade's trunk rule in 578f954); release build gq4 and gt3 (`make signoff` from a fresh clone of c7ab5ff): both recorded, partition and top SIGNOFF PASS under `--release` (`runs/grade1200_closure.rst`); routed and clock-structure pictures of gt3 in `runs/` |
+| Speed grade own checks | scan flush (24 of 24 chains), four-state check, flat timing, clock report at SS and FF, layout targets (SLVT 0.69% and 0.17%) and the combined drop at the scaled SRAM power (1.48% VDD, 1.61% VSS) pass on gq4 and gt3, in `make signoff` |
 | Speed grade in CI | the grade's `lock`, `design` and `bench` on its copy (`function_1200`), its partition through global placement with the CI checks (`flow_1200`) and `signoff run --early` on it (`early_quadrant_1200`), beside the released partition's; `make ci` from a fresh clone of a5a9372 with an empty home: 12 passed, 0 failed, about 16 minutes |
-| Release 1.2 (`make signoff` from a fresh clone, `signoff run --release` on both grade levels) | open: not run |
+| Release 1.2 (`make signoff` from a fresh clone, `signoff run --release` on both grade levels) | `make signoff` from a fresh clone of c7ab5ff, run once end to end: SIGNOFF PASS for `flx_quadrant` (30), `flx_top` (30), `flx_top_eco1` (31) and `flx_quadrant_1200` (31); `flx_top_1200` SIGNOFF OPEN with only `record` open, as then listed; every own check passes, exit 0. Then in the same clone: `--record` on both grade levels, and `--release`: `flx_quadrant_1200` SIGNOFF PASS (31 checks), `flx_top_1200` SIGNOFF PASS (31 checks). Release commit: the commit that adds release 1.2's section of the release notes; see `doc/release_notes.rst` |
 
 ## Targets and measured results
 
@@ -71,62 +75,57 @@ The 1.0 figures are from runs q13 and t9 (`make gds` at 8 threads from the files
 and from the full sign-off run of each level on that layout (`signoff run --record`, recorded in
 `runs/signoff.csv`). The 1.1 figures are from run e2 (`make eco1` from the files of commit
 a322d88) and its full sign-off run (`signoff run --record`); the partition is the same in both.
-The grade's figures are from runs gq3 (partition, `make gds` from the files of commit
-279f412) and gt2 (top, on gq3's views) and from each level's full sign-off run on that layout
-(`signoff run --record` for the partition, a plain run for the top). The own checks ran on the
+The grade's figures are from runs gq4 (partition) and gt3 (top, on gq4's views), built by `make
+signoff` at 8 threads from a fresh clone of commit c7ab5ff, and from each level's full sign-off run
+on that layout (`signoff run --record`, then `--release`). The own checks ran on the
 same final databases. Timing is with extracted parasitics, 5% derates
 and 10% on the SRAMs (whose views are typical only, so SRAM-related figures are estimates). The run
 records are in `runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 top (run e2) | 1.2 GHz grade (runs gq3, gt2) | Source |
+| Target | Limit | Release 1.0 | Release 1.1 top (run e2) | 1.2 GHz grade (runs gq4, gt3) | Source |
 |---|---|---|---|---|---|
-| core_clk period, setup | 941 ps | partition +32.7 ps, top +163.8 ps (SS) | +153.0 ps (SS) | 833 ps: partition +15.5 ps, top +155.9 ps (SS) | sign-off `slack` |
-| Hold, SS, TT and FF | 8 ps uncertainty; 1.1: 5 ps kept at the top | partition +10.7 ps (FF), top +2.3 ps (FF) | +8.2 ps (FF), +34.2 ps (SS) | partition +13.6 ps (FF, goal 10 ps), top +11.7 ps (FF, goal 5 ps) | sign-off `slack`, `goals` |
-| Flat timing across both levels | no negative slack | pass: func +62.4 / +24.3 ps at SS, +319.7 / +2.3 ps at FF; shift +405.0 / +24.3 ps at SS, +527.0 / +2.3 ps at FF (setup / hold) | pass: func +62.4 / +34.2 ps at SS, +323.6 / +8.2 ps at FF; shift +401.7 / +34.2 ps at SS, +525.0 / +8.2 ps at FF | pass: func +97.6 / +36.7 ps at SS, +254.1 / +8.6 ps at FF; shift +411.1 / +36.7 ps at SS, +531.5 / +11.7 ps at FF | `make flat-timing` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks each level | **SIGNOFF PASS**, 30 checks (`frozen` and goals included) | partition **SIGNOFF PASS**, 30 checks; top SIGNOFF FAIL, 29 checks pass; `drc` (18 width markers on M6 and M7) and `record` (no recorded row) are in `signoff/pending` | `runs/signoff_*.txt` |
+| core_clk period, setup | 941 ps | partition +32.7 ps, top +163.8 ps (SS) | +153.0 ps (SS) | 833 ps: partition +15.5 ps, top +100.7 ps (SS) | sign-off `slack` |
+| Hold, SS, TT and FF | 8 ps uncertainty; 1.1: 5 ps kept at the top | partition +10.7 ps (FF), top +2.3 ps (FF) | +8.2 ps (FF), +34.2 ps (SS) | partition +13.6 ps (FF, goal 10 ps), top +10.8 ps (FF, goal 5 ps) | sign-off `slack`, `goals` |
+| Flat timing across both levels | no negative slack | pass: func +62.4 / +24.3 ps at SS, +319.7 / +2.3 ps at FF; shift +405.0 / +24.3 ps at SS, +527.0 / +2.3 ps at FF (setup / hold) | pass: func +62.4 / +34.2 ps at SS, +323.6 / +8.2 ps at FF; shift +401.7 / +34.2 ps at SS, +525.0 / +8.2 ps at FF | pass: func +123.6 / +26.6 ps at SS, +322.4 / +10.8 ps at FF; shift +446.7 / +32.1 ps at SS, +556.1 / +10.8 ps at FF | `make flat-timing` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks each level | **SIGNOFF PASS**, 30 checks (`frozen` and goals included) | **SIGNOFF PASS** at both levels under `--release`, 31 checks each | `runs/signoff_*.txt` |
 | ECO extent | bounds from the patch's cone | | 616 cells added (at most 646), 177 removed (195), 0 moved, 0 resized, 1,260 nets rerouted (1,390) | not an ECO; outlines, pins and pin order frozen against 1.0 | sign-off `frozen`, `goals` |
-| core_clk port to the four partition pins | within 20 ps | 206.7 to 213.6 ps, spread 6.9 ps (FF: 121.3 to 125.8 ps) | 207.3 to 214.2 ps, spread 7.0 ps (FF: 122.2 to 126.7 ps) | 215.0 to 215.6 ps, spread 0.6 ps (FF: 134.1 to 134.9 ps) | `make clock-report` |
+| core_clk port to the four partition pins | within 20 ps | 206.7 to 213.6 ps, spread 6.9 ps (FF: 121.3 to 125.8 ps) | 207.3 to 214.2 ps, spread 7.0 ps (FF: 122.2 to 126.7 ps) | 207.2 to 210.9 ps, spread 3.7 ps (FF: 121.1 to 123.7 ps) | `make clock-report` |
 | Partition pin to its flops | 300 ps, skew 80 ps | 130.9 to 153.2 ps, skew 22.3 ps | same partition | 131.1 to 151.8 ps, skew 20.7 ps | `make clock-report` |
-| core_clk port to any flop, both levels | 595 ps, skew 100 ps | 337.6 to 366.8 ps, skew 29.2 ps (FF: 194.1 to 217.9 ps, 23.8 ps) | 337.9 to 370.0 ps, skew 32.1 ps (FF: 195.3 to 218.8 ps, 23.5 ps) | 286.3 to 367.4 ps, skew 81.1 ps (FF: 163.8 to 226.1 ps, 62.3 ps) | `make clock-report` |
-| cfg_clk port to its flops | 350 ps, skew 80 ps | 305.8 to 311.1 ps, skew 5.3 ps | 306.0 to 311.5 ps, skew 5.5 ps | 297.6 to 304.6 ps, skew 6.9 ps | `make clock-report` |
-| evt_clk_n, evt_clk_s, out_clk | 350 ps, skew 80 ps | 270.4 / 265.1 / 182.1 ps, skew 8.1 / 8.3 / 15.0 ps | 267.7 / 263.2 / 182.3 ps, skew 8.1 / 8.4 / 15.1 ps | 294.2 / 264.3 / 167.5 ps, skew 11.3 / 10.0 / 4.1 ps | `make clock-report` |
-| Gate enables (four partitions, frame buffer) | setup met, no exception | +483.3 to +554.1 ps | +481.4 to +541.5 ps | +379.2 to +428.0 ps at 833 ps; each flop within 1.9 um of its gate | `make clock-report` |
-| Clock slew, every tree pin at TT | 60 ps | partition 32.4 ps, top 24.3 ps | 28.3 ps (`frames_read[6]_reg`) | partition 35.6 ps, top 29.9 ps | sign-off `clocks` |
+| core_clk port to any flop, both levels | 595 ps, skew 100 ps | 337.6 to 366.8 ps, skew 29.2 ps (FF: 194.1 to 217.9 ps, 23.8 ps) | 337.9 to 370.0 ps, skew 32.1 ps (FF: 195.3 to 218.8 ps, 23.5 ps) | 330.1 to 362.7 ps, skew 32.6 ps (FF: 188.8 to 214.9 ps, 26.1 ps) | `make clock-report` |
+| cfg_clk port to its flops | 350 ps, skew 80 ps | 305.8 to 311.1 ps, skew 5.3 ps | 306.0 to 311.5 ps, skew 5.5 ps | 327.9 to 335.3 ps, skew 7.4 ps | `make clock-report` |
+| evt_clk_n, evt_clk_s, out_clk | 350 ps, skew 80 ps | 270.4 / 265.1 / 182.1 ps, skew 8.1 / 8.3 / 15.0 ps | 267.7 / 263.2 / 182.3 ps, skew 8.1 / 8.4 / 15.1 ps | 273.8 / 288.4 / 172.6 ps, skew 10.9 / 10.1 / 5.0 ps | `make clock-report` |
+| Gate enables (four partitions, frame buffer) | setup met, no exception | +483.3 to +554.1 ps | +481.4 to +541.5 ps | +397.3 to +451.9 ps at 833 ps; each flop 0.59 to 1.35 um from its gate | `make clock-report` |
+| Clock slew, every tree pin at TT | 60 ps | partition 32.4 ps, top 24.3 ps | 28.3 ps (`frames_read[6]_reg`) | partition 35.6 ps, top 31.4 ps | sign-off `clocks` |
 | Slew and capacitance, SS | 320 ps, Liberty | partition 275.6 ps, top 268.8 ps; 11.7 / 11.6 fF of 23.0 fF | 282.0 ps; 11.6 fF | pass at both levels | sign-off `electrical` |
 | A buffer at every switching port | every port | 0 ports without one (300 port buffers at the top) | 0 ports without one | 0 ports without one | sign-off `electrical` |
 | Static drop, partition | 1% | VDD 0.42% (2.93 mV), VSS 0.30% | same partition | VDD 0.38% (2.66 mV), VSS 0.36% | sign-off `ir` |
-| Static drop, top | 2% | VDD 0.87% (6.12 mV), VSS 1.00% (7.00 mV) | VDD 0.87%, VSS 1.00% | VDD 0.93%, VSS 1.06% | sign-off `ir` |
+| Static drop, top | 2% | VDD 0.87% (6.12 mV), VSS 1.00% (7.00 mV) | VDD 0.87%, VSS 1.00% | VDD 0.93% (6.52 mV), VSS 1.07% (7.46 mV) | sign-off `ir` |
 | Static drop, both levels | 3% | VDD 1.29% (9.05 mV), VSS 1.30% (9.10 mV) | VDD 1.29%, VSS 1.30% | at the scaled SRAM power (bound, 1.13 times sign-off's drops): VDD 1.48%, VSS 1.61% | `make ir-combined` |
 | Outline goals | partition 8,211 um2, top 49,000 um2 | 8,210.5 um2 (90.50 x 90.72 um), 48,982 um2 (245.01 x 199.92 um) | 48,982 um2, outline frozen | 8,210.5 um2 and 48,982 um2, as 1.0 (frozen) | sign-off `goals`, `frozen` |
 | Partition utilization | 56% at placement | 55.6% placed, 57.6% with tree and repair | same partition | 56.0% placed, 58.1% final | runs q4, q13 |
 | Channels between partitions | at most 12 um | 11.98 um | 11.98 um | 11.98 um | `make layout-targets` |
-| SLVT share | at most 28% | 0.57% (partition), 0.14% (top) | 0.13% | 0.69% (partition), 0.29% (top) | `make layout-targets` |
+| SLVT share | at most 28% | 0.57% (partition), 0.14% (top) | 0.13% | 0.69% (partition), 0.17% (top) | `make layout-targets` |
 | Scan shift, every chain | flush through | 24 of 24 chains, 12,117 flops, full chip | 24 of 24 chains, 12,149 flops | 24 of 24 chains, 12,149 flops | `make scan-sim`, `make scan-sim-eco1` |
-| Power (workload) | reported | partition 27.4 mW, top 140.8 mW with the four partitions | 140.9 mW | partition 29.16 mW (leakage 0.526 mW, of which 9.9 uW in cells), top 149.2 mW with the four partitions (1.1: 140.9 mW); the top's own cells leak 4.3 uW of its 0.520 mW, the SRAM views the rest | sign-off `power` |
+| Power (workload) | reported | partition 27.4 mW, top 140.8 mW with the four partitions | 140.9 mW | partition 29.16 mW (leakage 0.526 mW, of which 10.0 uW in cells), top 149.3 mW with the four partitions (1.1: 140.9 mW); the top's own cells leak 4.2 uW of its 0.520 mW, the SRAM views the rest | sign-off `power` |
 | Conversion | 1024/LANES + 48 = 1072 cycles | 1040 | 1040 | 1040 | bench `FIGURE convert_cycles` |
 | Coverage | 90% of lines and branches | 100% and 100%, both levels | 100% and 100% | 100% and 100% (partition); top 100% and 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | partition 28 of 30, 20 of 20; top 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition 28 of 30 (two lane survivors), 19 of 20 control (95%); top 28 of 30 (the two lane survivors of 1.0), 20 of 20 control | sign-off `mutants` |
-| Cells | partition 22,000, top 12,000 planned | partition 22,137 mapped, 23,587 routed; top 12,761 routed | 13,200 routed | partition 22,137 mapped, 23,831 routed; top 12,782 routed | sign-off `size`, flow |
+| Cells | partition 22,000, top 12,000 planned | partition 22,137 mapped, 23,587 routed; top 12,761 routed | 13,200 routed | partition 22,137 mapped, 23,831 routed; top 12,778 routed | sign-off `size`, flow |
 
 ## Known weaknesses
 
-`signoff/pending` holds three rows, all of the 1.2 GHz grade's top: the `drc` width rule M6.W.3 (14 markers) and M7.W.3 (4 markers), and its `record`, which has no row yet. These are the weaknesses that remain:
+`signoff/pending` is empty. These are the weaknesses that remain:
 
-- Release 1.2 is not released: `make signoff` from a fresh clone of a release commit, which also
-  rebuilds 1.0 and 1.1 and judges all five layouts, and `signoff run --release` on
-  `flx_quadrant_1200` and `flx_top_1200` have not been run; the grade's layouts were built in the
-  development build folder, and only the partition's sign-off run was recorded.
 - The grade's combined drop is a bound: sign-off takes the locked SRAM power (3 and 5 mW), and
   `make targets-1200` multiplies both levels' drops by 1.13 for the grade's 3.39 and 5.65 mW.
-- The grade's top core flops reach their clock at 286.3 to 355.2 ps while the partition flops lie
-  at 346 to 367 ps, so the block's core_clk skew is 81.1 ps (1.0: 29.2 ps), 18.9 ps inside its
-  limit; the delay chains of the top's own roots were not set to the grade's partition window.
 - The grade's partition needed its own repair step for one net whose routed slew stayed over the
-  limit after `repair_design` (`flow/eco_split.tcl`, run gq3).
+  limit after `repair_design` (`flow/eco_split.tcl`, runs gq3 and gq4).
+- Sign-off's `drc` runs the deck on a draw of windows, by seed: 36 of the partition's 100 and 100 of
+  the top's 500, in every release. The grade's trunk markers of run gt2 (M6.W.3, M7.W.3) lay in drawn windows; for gt3 the
+  DEF was read as well, and every non-default rule there has the default width on M6 and M7.
+- Development run gt2 had 81.1 ps of block core_clk skew, its top flops 30 to 80 ps early; the
+  release build gt3 has 32.6 ps, and the cause in gt2 was not traced beyond its kept placement.
 
-- `make signoff` from a clean checkout was not run end to end at 49497bf: the clean run at 38dbfce
-  rebuilt every layout but judged `flx_top_eco1` without the patched bench copy, and only that
-  sign-off run and the combined drop were repeated after the fix, in the same clone.
 - Release 1.0's top keeps +2.3 ps of hold at FF (`dead_time_setting[3]_reg` to
   `ctl_dead_time[3]_reg`), from a repair margin of 3 ps at the top; release 1.1's ECO repaired
   hold at 10 ps and keeps +8.2 ps.
