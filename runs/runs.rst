@@ -299,6 +299,10 @@ extract afresh and are recorded in ``signoff.csv``.
      - 0
      - 0
 
+``make ci`` ran from a fresh clone of commit 2665353, whose files differ from release 1.2's commit
+b0d5826 in documents and run records only, with an empty home folder (through ``.ci/run``, with a
+cleared environment) and ended ``ci: 12 passed, 0 failed`` in about 14 minutes.
+
 ``make ci`` ran from a fresh clone of commit a5a9372 with an empty home folder (through ``.ci/run``)
 and ended ``ci: 12 passed, 0 failed`` in about 16 minutes, with the speed grade's steps
 ``function_1200``, ``flow_1200`` and ``early_quadrant_1200`` beside the released ones.

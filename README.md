@@ -28,7 +28,7 @@ from the files of commit a322d88) gives SIGNOFF PASS under `signoff run --record
 `runs/eco1.rst`), with 616 cells added, 177 removed, none moved and 1,260 nets rerouted, hold at
 FF +8.2 ps (1.0: +2.3 ps) and setup +153.0 ps (1.0: +163.8 ps). `make signoff` from a fresh clone rebuilt 1.0 and the ECO byte for byte and judged all three layouts; release 1.1's release runs are under Status below. The release 1.2 build, `make signoff` run once end to end from a fresh clone of c7ab5ff, rebuilt and judged the 1.1 top again in one run: SIGNOFF PASS, 31 checks.
 
-Release 1.2 (notes in `doc/release_notes.rst`) is a 1.2 GHz speed grade of the 1.1 block (`core_clk` 833 ps, `cfg_clk` 1666 ps),
+Release 1.2 (commit b0d5826, notes in `doc/release_notes.rst`) is a 1.2 GHz speed grade of the 1.1 block (`core_clk` 833 ps, `cfg_clk` 1666 ps),
 implemented at both levels from the 1.1 RTL by the released flow, in build folders of its own
 (`build/flx_quadrant_1200`, `build/flx_top_1200`), with the grade's constraints and settings beside
 the released ones (plan and its review: the specification's speed grade section, rows 28 to 36 of
@@ -66,8 +66,8 @@ FF, 0.69% SLVT) and its top SIGNOFF PASS as well (setup +100.7 ps at SS, hold +1
 | Speed grade 1.2 GHz: timing study, plan, review | run s1 (`runs/grade1200_study.rst`); plan in the specification's speed grade section, reviewed before its first flow run (rows 28 to 36) |
 | Speed grade layouts (`make layout-1200`) | development runs gq3 (partition, SIGNOFF PASS, recorded) and gt2 (top, `drc` failed on 18 M6/M7 width markers of the trunk, fixed by the grade's trunk rule in 578f954); release build gq4 and gt3 (`make signoff` from a fresh clone of c7ab5ff): both recorded, partition and top SIGNOFF PASS under `--release` (`runs/grade1200_closure.rst`); routed and clock-structure pictures of gt3 in `runs/` |
 | Speed grade own checks | scan flush (24 of 24 chains), four-state check, flat timing, clock report at SS and FF, layout targets (SLVT 0.69% and 0.17%) and the combined drop at the scaled SRAM power (1.48% VDD, 1.61% VSS) pass on gq4 and gt3, in `make signoff` |
-| Speed grade in CI | the grade's `lock`, `design` and `bench` on its copy (`function_1200`), its partition through global placement with the CI checks (`flow_1200`) and `signoff run --early` on it (`early_quadrant_1200`), beside the released partition's; `make ci` from a fresh clone of a5a9372 with an empty home: 12 passed, 0 failed, about 16 minutes |
-| Release 1.2 (`make signoff` from a fresh clone, `signoff run --release` on both grade levels) | `make signoff` from a fresh clone of c7ab5ff, run once end to end: SIGNOFF PASS for `flx_quadrant` (30), `flx_top` (30), `flx_top_eco1` (31) and `flx_quadrant_1200` (31); `flx_top_1200` SIGNOFF OPEN with only `record` open, as then listed; every own check passes, exit 0. Then in the same clone: `--record` on both grade levels, and `--release`: `flx_quadrant_1200` SIGNOFF PASS (31 checks), `flx_top_1200` SIGNOFF PASS (31 checks). Release commit: the commit that adds release 1.2's section of the release notes; see `doc/release_notes.rst` |
+| Speed grade in CI | the grade's `lock`, `design` and `bench` on its copy (`function_1200`), its partition through global placement with the CI checks (`flow_1200`) and `signoff run --early` on it (`early_quadrant_1200`), beside the released partition's; `make ci` from a fresh clone of 2665353 (the flow and sign-off files of release 1.2) with an empty home: 12 passed, 0 failed, about 14 minutes |
+| Release 1.2 (`make signoff` from a fresh clone, `signoff run --release` on both grade levels) | `make signoff` from a fresh clone of c7ab5ff, run once end to end: SIGNOFF PASS for `flx_quadrant` (30), `flx_top` (30), `flx_top_eco1` (31) and `flx_quadrant_1200` (31); `flx_top_1200` SIGNOFF OPEN with only `record` open, as then listed; every own check passes, exit 0. Then in the same clone: `--record` on both grade levels, and `--release`: `flx_quadrant_1200` SIGNOFF PASS (31 checks), `flx_top_1200` SIGNOFF PASS (31 checks). Release commit: b0d5826; see `doc/release_notes.rst` |
 
 ## Targets and measured results
 
