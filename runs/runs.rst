@@ -332,7 +332,9 @@ and gt1 onward its closure (`record <grade1200_closure.rst>`_), each ``make gds`
 way from commit 92d0913; gq3 and gt2 were made from the files of commit 279f412. Runs gq4 and gt3
 are the release build: ``make signoff`` at 8 threads from a fresh clone of commit c7ab5ff, with
 ``build/`` a new empty folder, run once end to end in about three hours, which also rebuilt 1.0 and
-the 1.1 ECO and judged all five layouts.
+the 1.1 ECO and judged all five layouts. A first clean run, from a fresh clone of 578f954 (the same flow, one
+specification paragraph fewer), was cut off in detailed routing of both tops when the machine was
+replaced, and its build folder was lost; nothing of it is quoted.
 
 Runs e1 and e2 changed t9's final database into release 1.1's top by ``make eco1`` at 8 threads;
 e1 lost the router's patches and overloaded a scan-enable net, and e2 is the release 1.1 layout
