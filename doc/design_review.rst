@@ -421,8 +421,12 @@ layouts.
      - Open. One macro gate to a net with a 50 ps slew bound at SS was tried
        in run lq5, whose banks came 16 to 21 ps after the flops' mean, but
        its routed repair stopped twice on pins without access (DRT-1231), so
-       the change was taken back and lq4's hang stands.
-     - run lq5 (``runs/lowpower_closure.rst``)
+       the change was taken back and lq4's hang stands. Run lq5c traced the
+       stop to kept wires that end on a gcell line over a pin and, with those
+       24 nets rerouted, routed lq5's repair clean and passed sign-off but
+       for ``rebuilt``, with every clock input below the root at most
+       47.5 ps at TT. The release build keeps lq4's flow.
+     - runs lq5 and lq5c (``runs/lowpower_closure.rst``)
    * - 42
      - Low-power build, changed clock tree: at the top, the frame-buffer
        gates' target averaged the free flops (276.2 ps) with the flops

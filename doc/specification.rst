@@ -1208,9 +1208,11 @@ arrival at the flops of its clock, each tried in turn with the placement's
 wire estimate. The trial looks at the macro's arrival alone, so in run lq4
 it put two bank gates on one branch net, whose leaf buffers then saw up to
 67.5 ps of slew at TT (the flops' clock pins 37.9 ps), and this stays open
-(row 41 of the design review). A gate of the wrapper's size would make the
-macro's clock 52 ps later at SS and 18 ps at FF, which breaks hold at the
-macro inputs.
+(row 41 of the design review). One macro gate to a net, with a 50 ps slew
+bound at SS, keeps every clock input below the root buffer under 48 ps at TT
+in development run lq5c, which the release build does not take. A gate of
+the wrapper's size would make the macro's clock 52 ps later at SS and 18 ps
+at FF, which breaks hold at the macro inputs.
 
 The specification's tree limits hold with the gates in the tree: at most
 300 ps and 80 ps of skew from a partition pin, 595 ps and 100 ps over both

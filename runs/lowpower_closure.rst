@@ -303,6 +303,99 @@ rows 41 and 42 stay open. The routed repair's pin access is open too: lq4
 passed it with its neighbours rerouted, and lq5, with other hold buffers,
 did not.
 
+Pin access in the routed repair (run lq5c)
+------------------------------------------
+
+The three pins of lq5 and lq5b belong to ``SDFHx1`` flops in ``MX``
+orientation, whose pins have an M2 shape beside the M1 ones. On lq5's routed
+database each of their nets meets the pin's M2 shape with a wire that has a
+point exactly on a gcell line (the gcell step is 570 nm), and the pin's access
+point lies on the other side of that line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Wire point on the pin (nm)
+     - Gcell line
+     - Access point (nm)
+     - Net in the repair
+   * - ``u_valid_array.g_row[10].bits[24]_reg/SI``
+     - x = 57000
+     - 100 x 570
+     - x = 56925
+     - kept (the flop's QN and SE nets were rerouted)
+   * - ``u_valid_array.g_row[24].bits[24]_reg/D``
+     - x = 29070
+     - 51 x 570
+     - x = 29097
+     - kept
+   * - ``u_event_fifo.storage[9][5]_reg/SI``
+     - x = 80940
+     - 142 x 570
+     - x = 80865
+     - kept, and no new cell within 2 um
+
+A router worker whose box begins or ends on that line takes the pin as a
+terminal of the net, because a wire end in its box lies on the pin, but finds
+none of the pin's access points inside the box, and stops with DRT-1231. The
+stop was met only in routed repairs, on wires read back from a routed
+database, and the first detailed route of the same placement passed. Neither
+a moved neighbour nor a changed access point is needed for it: lq5b moved no
+routed cell, and a pin access run in the repair session gave each of the three
+pins the same preferred access point as the routed database.
+
+For run lq5c, in the scratch build folder of lq5b and from the same routed
+database, the routed repair also routed anew every kept net with a wire
+point on a gcell line inside the box of one of its pins. That took 24 nets
+besides the 3,933 of lq5b, and the router ended at 0 violations after five
+rounds (4,216, 260, 149, 1, 0), in 28 minutes at 4 threads::
+
+    eco: 24 kept nets split on a gcell line over a pin are routed anew too
+    eco: 3957 nets routed anew
+
+The final stage of lq5c read +15.3 ps of setup and +14.5 ps of hold (24,249
+cells, 59.6%), with the bank gates hung one to a net as in lq5. Its plain
+sign-off run (``-j 4``, an own ``--out``) passed 30 checks and failed only
+``rebuilt``, since the scratch folder has no views of lq5c. It read
+16.948 mW, +23.0 ps of setup at SS and +10.3 ps of hold at FF, against lq4's
+16.951 mW, +18.3 ps and +10.9 ps. ``tools/clock_tree_slew.tcl`` read the slew
+at every input pin of the clock nets at TT on both final databases, with their
+extracted parasitics::
+
+    LEVEL=flx_quadrant BUILD_DIR=<folder> SDC_FILE=constraints/flx_quadrant_lp.func.sdc \
+      GRADE_SETTINGS=flow/settings_flx_quadrant_lp.tcl CORNER=tt DATABASE=<folder>/final.odb \
+      SPEF=<folder>/final.spef openroad -no_init -exit tools/clock_tree_slew.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins at TT
+     - lq4
+     - lq5c
+   * - leaf and branch buffer inputs
+     - up to 67.5 ps, 8 over 50 ps on ``clknet_2_2_0_core_clk``
+     - up to 40.8 ps
+   * - clock-gate clock pins
+     - up to 62.9 ps (``u_bank_gate0``)
+     - up to 27.2 ps
+   * - bank clock pins
+     - up to 56.0 ps
+     - up to 47.5 ps
+   * - flop clock pins
+     - up to 37.9 ps
+     - up to 41.9 ps
+   * - root and delay buffer on the ``core_clk`` port's net
+     - 60.2 ps
+     - 61.4 ps
+
+The port's net takes its slew from the SDC's driving cell on every input
+(``BUFx2``) and is the same in both. The change to the routed repair was made
+in the scratch copy of ``flow/eco.tcl`` only. The committed flow and the
+release build stay lq4's, whose routed repair passed with its neighbours
+rerouted, and the next build of the partition with the hang of lq5 would take
+the change into ``flow/eco.tcl``.
+
 Surviving mutants
 -----------------
 

@@ -367,6 +367,18 @@ extract afresh and are recorded in ``signoff.csv``.
      - +9.8
      - 0
      - not finished
+   * - lq5c, lq5b with the kept nets split on a gcell line over a pin routed anew in the routed
+       repair (scratch flow copy)
+     - flx_quadrant_lp
+     - final, extracted
+     - 24,249
+     - 2,989
+     - 59.6%
+     - +15.3
+     - 0
+     - +14.5
+     - 0
+     - 0
    * - lt1, low-power top on lq4's views, frame-buffer gates hung by trial
      - flx_top_lp
      - final, extracted
