@@ -595,7 +595,7 @@ Release 1.3 is a low-power build of the 1.1 block at the released periods
 pins, which its sign-off checks against the 1.0 databases. It adds clock
 gates on each partition's banks, valid array, divider lane and
 read-modify-write stages, and on the top's four frame-buffer macros, so the
-block takes 91.49 mW at the workload in development run lt1, against
+block takes 91.49 mW at the workload in the release build, against
 140.87 mW in release 1.1. A design integrates one of the four tops. Its
 files go in ``lowpower/`` of the hand-off, laid out as ``grade1200/``, and
 its partition views are kept in ``views/lowpower/``.
@@ -608,15 +608,16 @@ each partition (``gate_reset``), 12,153 in all. Each chain that passes
 through a gated group shifts at 100 MHz as before.
 
 The partition's clock reaches its flops later than in release 1.1, since
-each gated flop is reached through its gate. In run lq4 the flops lie 134.1
-to 185.5 ps from the partition's ``core_clk`` pin at SS (73.5 to 114.4 ps at
-FF), against 130.9 to 153.2 ps, and its Liberty views carry that insertion.
+each gated flop is reached through its gate. In the release build the flops
+lie 134.1 to 185.5 ps from the partition's ``core_clk`` pin at SS (73.5 to
+114.4 ps at FF), against 130.9 to 153.2 ps, and its Liberty views carry that
+insertion.
 A top built on them must balance its own flops to the later window, as the
 low-power top's delay chains do: its core flops of both levels lie at 339.0
 to 398.2 ps from the port at SS (skew 59.2 ps), the partition pins at 212.0
 to 212.7 ps, and ``cfg_clk`` at 317.9 to 332.4 ps. The top keeps +9.4 ps of
 hold at FF and +159.1 ps of setup at SS, and the partition +10.9 ps and
-+18.3 ps, in their development sign-off runs. Its static drop is 0.54% on
++18.3 ps, in their release runs. Its static drop is 0.54% on
 VDD and 0.62% on VSS at the top, and 0.75% and 0.81% with the partition's.
 
 Open items

@@ -555,3 +555,278 @@ to ``runs/signoff.csv`` and empties ``signoff/pending``, as the record runs
 left them in the clone, and the later commits change documents and run
 records only; no layout stage reads any of them. Releases 1.0 (ebccb0d) and
 1.1 (e0469ec) stay as they were.
+
+Release 1.3
+-----------
+
+Release 1.3 is a low-power build of the 1.1 block at the released periods
+(``core_clk`` 941 ps, ``cfg_clk`` 1882 ps), with the function of release 1.1
+(register map revision 1.1, ID ``0x464C5802``) and the outlines, pins, pin
+order and supply pins of release 1.0. Both levels are implemented from RTL,
+the partition ``flx_quadrant_lp`` and the top ``flx_top_lp``, whose cells are
+still ``flx_quadrant`` and ``flx_top``, in build folders of their own
+(``build/flx_quadrant_lp``, ``build/flx_top_lp``). Releases 1.0, 1.1 and 1.2
+stay as they were, and ``make`` still rebuilds them. The plan is the
+specification's low-power section, reviewed before the RTL (rows 37 to 40 of
+``doc/design_review.rst``), and the changed clock tree was reviewed on the
+first layouts (rows 41 to 44).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL patches in ``lowpower/``, applied in turn to a copy of release 1.1's
+  RTL, each behind the project's clock-gate wrapper with the scan enable
+  holding it open in shift:
+
+  - ``1-bank_gates``: a gate for each of the four banks, enabled by the
+    bank's chip enable (``u_bank_gate0`` to ``u_bank_gate3``);
+  - ``2-valid_array_rows``: a gate for each of the 32 rows of the valid array,
+    opened by a set in the row, by a clear and by a registered copy of the
+    reset (``gate_reset``), which every new gate of the partition takes;
+  - ``3-divider_lane``: one gate for the divider lane, open while a frame
+    converts (``u_converter.g_lane[0].u_gate``);
+  - ``4-read_modify_write_stages``: gates on the accumulate and write stages
+    of the pipeline, open while an event is in the stage before;
+  - ``5-frame_buffer_gates``: a gate for each of the top's four frame-buffer
+    macros, enabled by the macro's enable (``u_fb0_even_gate`` and the
+    others).
+
+- Constraints of their own (``constraints/*_lp.{func,shift}.sdc``), which
+  read the released ones unchanged.
+- Settings read after the released ones (``flow/settings_*_lp.tcl``): the
+  released partition outline, a fanout limit of 64 for ``repair_design``,
+  the new gates as the leaves of the tree (copied by position to clusters of
+  20 flops within 40 um), the bank and frame-buffer gates hung in place of
+  the macros' clock buffers, and at the top the grade's trunk rule and
+  gate-enable flops locked beside their gates.
+- Flow options, each empty for the earlier releases:
+  ``clock_gate_leaves``, ``gated_macro_clocks``, ``repair_max_fanout`` and
+  ``ECO_NEIGHBOURS`` (the routed repair also reroutes the nets of every cell
+  within 1 um of a new or moved cell); the make rules are in
+  ``flow/lowpower.mk``.
+- Sign-off configurations ``signoff/flx_quadrant_lp.toml`` and
+  ``signoff/flx_top_lp.toml`` with the locked limits, goals of power
+  (24.3 and 128.0 mW), period (941 ps) and hold (10 and 5 ps), a frozen
+  comparison of ports, pins, pin order and outline against 1.0's final
+  databases, and the partition views under ``views/lowpower/`` held by
+  ``[[rebuilt]]``.
+- The clock report lists every new gate with its enable's setup slack at the
+  gate's own clock arrival.
+- ``make signoff`` builds and judges the low-power build beside the earlier
+  releases, ``make handoff`` collects it into ``build/handoff/lowpower/``, and
+  ``make ci`` runs its ``lock``, ``design`` and ``bench`` and its partition
+  through global placement with ``signoff run --early``.
+
+Layout and figures
+~~~~~~~~~~~~~~~~~~
+
+The figures are those of the release build: ``make signoff`` at 8 threads
+from a fresh clone of commit 85e199a, with ``build/`` a new empty folder,
+started once and run end to end (3 hours 25 minutes). Its low-power layouts
+equal development runs lq4 and lt1 (every database, netlist, DEF and view
+byte for byte, the SPEF files but for their date and the GDS files but for
+their time stamps), so the run records of ``runs/lowpower_clock_tree.rst``
+and ``runs/lowpower_closure.rst`` describe them. The table is from the
+release runs and the own checks of the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - release 1.1
+     - low-power partition
+     - low-power top
+   * - power at the workload
+     - partition 27.37 mW, block 140.87 mW
+     - 16.95 mW (goal 24.3 mW)
+     - 91.49 mW with the four partitions (goal 128.0 mW)
+   * - setup, SS / TT / FF
+     - partition +32.7 ps, top +153.0 ps (SS)
+     - +18.3 / +124.8 / +180.3 ps
+     - +159.1 / +241.8 / +282.9 ps
+   * - hold, FF / TT / SS
+     - partition +10.7 ps, top +8.2 ps (FF)
+     - +10.9 / +22.1 / +36.8 ps (goal 10 ps)
+     - +9.4 / +24.7 / +39.6 ps (goal 5 ps)
+   * - SLVT share of logic cells
+     - 0.57% / 0.13%
+     - 0.12%
+     - 0.14%
+   * - static drop, VDD / VSS
+     - 0.42% / 0.30%, 0.87% / 1.00%
+     - 0.21% / 0.19% (limit 1%)
+     - 0.54% / 0.62% (limit 2%)
+   * - both levels, VDD / VSS
+     - 1.29% / 1.30%
+     -
+     - 0.75% / 0.81% (limit 3%)
+   * - core_clk, partition pin to its flops
+     - 130.9 to 153.2 ps, skew 22.3 ps
+     - 134.1 to 185.5 ps, skew 51.4 ps (FF 73.5 to 114.4 ps, 41.0 ps)
+     -
+   * - core_clk over every core flop of both levels
+     - 337.9 to 370.0 ps, skew 32.1 ps
+     -
+     - 339.0 to 398.2 ps, skew 59.2 ps (FF 186.4 to 244.5 ps, 58.1 ps)
+   * - core_clk partition pins
+     - spread 7.0 ps
+     -
+     - 212.0 to 212.7 ps, spread 0.7 ps
+   * - clock-pin slew at TT
+     - 32.4 ps / 28.3 ps
+     - 37.9 ps
+     - 31.3 ps
+   * - enables of the new gates, setup at SS
+     -
+     - +154.1 ps or more (banks +222.6, lane +350.2, stages +470.3 ps)
+     - frame-buffer gates +468.4 ps or more
+   * - regional gate enables, setup
+     - +481.4 to +541.5 ps
+     -
+     - +471.7 to +557.7 ps
+   * - cells
+     - 23,587 / 13,200
+     - 24,270
+     - 12,761
+
+Setup at SS and hold at FF are sign-off's ``slack``, each the worst of the
+three corners. The power is sign-off's ``power``: the bench's workload over its
+whole length at TT, with the locked SRAM figures and, at the top, the
+partitions' power from their own run. The saving in the SRAM views rests on
+their Liberty model, which charges every clock edge whatever the chip enable,
+and is an estimate. The clock figures and enable slacks are from ``make
+clock-report`` on the final databases. The worst paths are in
+``runs/worst_paths.rst``.
+
+Release build and release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run in the fresh clone of 85e199a
+     - Verdict
+   * - ``signoff run signoff/flx_quadrant.toml`` (``make signoff``)
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top.toml`` (``make signoff``)
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/flx_top_eco1.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_quadrant_1200.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_top_1200.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_quadrant_lp.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run signoff/flx_top_lp.toml`` (``make signoff``)
+     - SIGNOFF PASS, 31 checks
+   * - own checks of ``make signoff``: scan flush of the three partitions and
+       of the four tops (full chip), flat timing of the four tops at SS and FF
+       in both modes, clock report at SS and FF and layout targets of every
+       layout, combined drop of every top, four-state check of the four RTL
+       sets
+     - pass; ``make signoff`` exit 0
+   * - ``signoff run signoff/flx_quadrant_lp.toml --release``
+     - SIGNOFF PASS, 31 checks, ``record`` within 2% of the row of lq4
+   * - ``signoff run signoff/flx_top_lp.toml --release``
+     - SIGNOFF PASS, 31 checks, ``record`` within 2% of the row of lt1
+
+The plain runs and both release runs ran in the same clone, on the databases
+of ``make signoff``, each release run with its own ``--out`` folder. The rows
+of ``runs/signoff.csv`` for the two levels were recorded on lq4 and lt1, and
+both release runs found ``record`` within 2% of them.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the same clone collected the low-power build into
+``build/handoff/lowpower/``, under the cell names ``flx_quadrant`` and
+``flx_top``, with the SDC of each level by mode. Its partition LEF and Liberty
+are those committed under ``views/lowpower/``, which sign-off's ``rebuilt``
+holds equal to the built ones. The top LEF is the 1.0 top's, byte
+for byte. The partition LEF differs from 1.0's only in the lower edge of the
+whole-area obstruction on each of its 12 layers (0.949 um against 0.913 um).
+
+.. list-table:: Files of ``lowpower/``, from the release build, in bytes
+   :header-rows: 1
+   :widths: 50 50
+
+   * - File
+     - Size
+   * - ``flx_quadrant.gds``
+     - 29,590,204
+   * - ``flx_quadrant.lef``
+     - 31,647
+   * - ``flx_quadrant_ss.lib, _tt.lib, _ff.lib``
+     - 177,864 / 177,505 / 177,371
+   * - ``flx_quadrant.v``
+     - 5,146,641
+   * - ``flx_quadrant.spef``
+     - 30,843,326
+   * - ``flx_quadrant.func.sdc, .shift.sdc``
+     - 5,403 / 5,283
+   * - ``flx_top.gds``
+     - 58,716,496
+   * - ``flx_top.lef``
+     - 55,513
+   * - ``flx_top_ss.lib, _tt.lib, _ff.lib``
+     - 257,654 / 257,362 / 257,087
+   * - ``flx_top.v``
+     - 9,271,092
+   * - ``flx_top.spef``
+     - 18,607,887
+   * - ``flx_top.func.sdc, .shift.sdc``
+     - 7,222 / 6,856
+
+The files of releases 1.0 and 1.2 from the same ``make handoff`` have the
+sizes of their tables, the 1.0 SPEF files two bytes apart for their date.
+
+Open items
+~~~~~~~~~~
+
+- Rows 41 and 42 of the review of the changed clock tree. The bank gates' hang
+  by trial put two gates on one branch net, whose leaf buffers see up to
+  67.5 ps of slew at TT (sign-off's clock-pin check passes at 37.9 ps), and
+  the top's frame-buffer target mixes the flops of two roots. One macro gate
+  to a net, with a 50 ps slew bound at SS, keeps every clock input below the
+  root under 48 ps at TT in development run lq5c, whose routed repair needed
+  the nets split on a gcell line over a pin routed anew
+  (``runs/lowpower_closure.rst``). Neither change is in this release, and the
+  top's target was not tried apart from it.
+- The routed repair can stop on a pin without access (DRT-1231) where a kept
+  wire ends on a gcell line over the pin. The release build's partition passes
+  with the repair's neighbours rerouted; the traced cause and its fix are in
+  development run lq5c only.
+- The saving in the SRAMs rests on their Liberty views, which charge every
+  clock edge whatever the chip enable, and is an estimate, as are all
+  SRAM-related figures.
+- Sign-off's ``equiv`` proves each level's netlists equal to the low-power
+  RTL. That RTL keeps release 1.1's function by the locked testbench, gate
+  simulation and the four-state check, with no formal proof against release
+  1.1.
+- Three survivors are new to this build's mutant draws: ``bank_read[1]``
+  inverted in a bank's enable and ``set_row[6]`` stuck at 1, both reasoned to
+  change power only and not proved, and ``estimate_sum7[9]``, which the
+  project's lane test kills (``make lane-mutants``).
+- The partition's control mutant in the busy term (``sts_idle`` one cycle
+  early) is caught only by the partition's extra testbench, so the design's
+  own testbench catches 19 of 20, above the bar of 14. A top-level run that
+  sends the frame's last event on pixel 0 at each cycle offset before
+  ``frame_end``, with the conversion started as early as the sequencer allows,
+  would show it; the testbench is locked in this release.
+- The open items of releases 1.0 to 1.2 stand.
+
+Release 1.3 commit
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the commit that adds this section; the README names it. The
+layouts were built by the flow of commit 85e199a, in the release build quoted
+above, and equal development runs lq4 and lt1, which the flow of 391e1cb
+built; the two commits differ only in a lane mutant, the lane script and
+documents. Commit
+7dcb5c6 adds run lq5c's record and ``tools/clock_tree_slew.tcl``, and the
+later commits change documents and run records only; no layout stage reads
+any of them. Releases 1.0 (ebccb0d), 1.1 (e0469ec) and 1.2 (b0d5826) stay as
+they were.

@@ -391,6 +391,16 @@ extract afresh and are recorded in ``signoff.csv``.
      - 0
      - 0
 
+Run p1 is the low-power build's power study (`record <lowpower_study.rst>`__), runs lq1 to lq4
+its clock tree (`record <lowpower_clock_tree.rst>`__), and lq4, lt1, lq5, lq5b and lq5c its routing
+and closure (`record <lowpower_closure.rst>`__), each ``make gds`` at 8 threads but lq5b and lq5c,
+which reran single stages in a scratch build folder (lq5c's routed repair at 4 threads). Runs lq4
+and lt1 were made from the files of commit 391e1cb. The release build, ``make signoff`` at 8
+threads from a fresh clone of commit 85e199a with ``build/`` a new empty folder, run once end to
+end in 3 hours 25 minutes, rebuilt lq4 and lt1 exactly (databases, netlists, DEF and views byte for
+byte) besides the layouts of releases 1.0 to 1.2, and judged all seven (`sign-off runs
+<signoff_runs.rst>`_).
+
 ``make ci`` ran from a fresh clone of commit 2665353, whose files differ from release 1.2's commit
 b0d5826 in documents and run records only, with an empty home folder (through ``.ci/run``, with a
 cleared environment) and ended ``ci: 12 passed, 0 failed`` in about 14 minutes.
@@ -419,8 +429,8 @@ size and lanes <partition_lanes.rst>`_, `top floorplan <top_floorplan.rst>`_, `p
 tree <partition_clock_tree.rst>`_, `first routed partition <first_route.rst>`_, `top clock trunk
 <top_clock_tree.rst>`_, `sign-off runs <signoff_runs.rst>`_.
 
-Run s1 is the speed grade's timing study (`record <grade1200_study.rst>`_), and runs gq1 to gq3
-and gt1 onward its closure (`record <grade1200_closure.rst>`_), each ``make gds`` at 8 threads on the
+Run s1 is the speed grade's timing study (`record <grade1200_study.rst>`__), and runs gq1 to gq3
+and gt1 onward its closure (`record <grade1200_closure.rst>`__), each ``make gds`` at 8 threads on the
 way from commit 92d0913; gq3 and gt2 were made from the files of commit 279f412. Run gq3 was
 judged in full and recorded (``signoff run --record``, SIGNOFF PASS). Run gt2 passed 29 checks, but
 its ``drc`` failed on 18 M6.W.3 and M7.W.3 width markers of the trunk, and it has no recorded row.
@@ -433,7 +443,7 @@ replaced, and its build folder was lost; nothing of it is quoted.
 
 Runs e1 and e2 changed t9's final database into release 1.1's top by ``make eco1`` at 8 threads;
 e1 lost the router's patches and overloaded a scan-enable net, and e2 is the release 1.1 layout
-(`ECO record <eco1.rst>`_, `worst paths <worst_paths.rst>`_).
+(`ECO record <eco1.rst>`__, `worst paths <worst_paths.rst>`_).
 
 Runs q13, t8 and t9 were made with 8 threads (``make gds``) on the way to commit 8274a64, whose
 flow they ran: q13 and t9 from exactly its files, t8 before the cfg chain's ceiling. Records of the
@@ -460,8 +470,11 @@ Pictures in this folder:
      - gq3
    * - ``flx_top_1200_routed.png``, ``flx_top_1200_clock_structure.png``
      - gt3
+   * - ``flx_quadrant_lp_routed.png``, ``flx_top_lp_routed.png``, ``flx_top_lp_clock_structure.png``
+     - lq4, lt1
 
-The worst setup and hold paths of runs q13, t9 and e2, and of the grade's runs gq4 and gt3, are in
+The worst setup and hold paths of runs q13, t9 and e2, of the grade's runs gq4 and gt3 and of the
+low-power release runs, are in
 `worst_paths.rst <worst_paths.rst>`_.
 
 .. image:: flx_quadrant_routed.png

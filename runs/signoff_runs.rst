@@ -1,12 +1,45 @@
 Full sign-off runs
 ==================
 
+Release 1.3
+-----------
+
+``make signoff`` ran at 8 threads from a fresh clone of commit 85e199a with
+``build/`` a new empty folder, once and end to end (11:32 to 14:57), and ended
+with exit 0. Its seven sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``flx_quadrant``
+     - SIGNOFF PASS, 30 checks (setup +32.7 ps, hold +10.7 ps, 27.37 mW)
+   * - ``flx_top``
+     - SIGNOFF PASS, 30 checks (setup +163.8 ps, hold +2.3 ps, 140.83 mW)
+   * - ``flx_top_eco1``
+     - SIGNOFF PASS, 31 checks (setup +153.0 ps, hold +8.2 ps, 140.87 mW)
+   * - ``flx_quadrant_1200``
+     - SIGNOFF PASS, 31 checks (setup +15.5 ps, hold +13.6 ps, 29.16 mW)
+   * - ``flx_top_1200``
+     - SIGNOFF PASS, 31 checks (setup +100.7 ps, hold +10.8 ps, 149.28 mW)
+   * - ``flx_quadrant_lp``
+     - SIGNOFF PASS, 31 checks (setup +18.3 ps, hold +10.9 ps, 16.95 mW)
+   * - ``flx_top_lp``
+     - SIGNOFF PASS, 31 checks (setup +159.1 ps, hold +9.4 ps, 91.49 mW)
+
+The low-power layouts equal lq4 and lt1, whose rows ``runs/signoff.csv``
+holds. In the same clone, on the same databases, ``signoff run --release`` on
+each low-power level, each with its own ``--out``, gave SIGNOFF PASS, 31
+checks each, ``record`` within 2% of the rows. Their verdict lines are in
+``signoff_flx_quadrant_lp.txt`` and ``signoff_flx_top_lp.txt``.
+
 Low-power build, development runs
 ---------------------------------
 
 The low-power build's layouts of runs lq4 (partition) and lt1 (top), made by
 ``make gds`` at 8 threads from the files of commit 391e1cb, were judged in
-the development build folder. The release build is still to be made.
+the development build folder.
 
 .. list-table::
    :header-rows: 1
@@ -15,14 +48,14 @@ the development build folder. The release build is still to be made.
      - Verdict
    * - ``signoff run signoff/flx_quadrant_lp.toml``
      - SIGNOFF FAIL, 30 checks passed, ``record`` failed (no row yet)
-   * - ``--record`` on lq4 (``runs/signoff_flx_quadrant_lp.txt``)
+   * - ``--record`` on lq4
      - SIGNOFF PASS, 30 checks (setup +18.3 ps, hold +10.9 ps, 16.95 mW)
    * - ``signoff run signoff/flx_top_lp.toml``
      - SIGNOFF FAIL, 29 checks passed, ``levels`` (the partition's plain run
        folder still held its first verdict) and ``record`` failed
    * - ``signoff run signoff/flx_quadrant_lp.toml`` again
      - SIGNOFF PASS, 31 checks
-   * - ``--record`` on lt1 (``runs/signoff_flx_top_lp.txt``)
+   * - ``--record`` on lt1
      - SIGNOFF PASS, 30 checks (setup +159.1 ps, hold +9.4 ps, 91.49 mW)
 
 Release 1.2

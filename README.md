@@ -9,16 +9,15 @@ into a ping-pong frame buffer of four 256x128 SRAMs, streams frames out over a 6
 AXI4-Stream port and is programmed over AXI4-Lite. It is written in SystemVerilog and implemented
 in ASAP7 with the project's own Yosys and OpenROAD scripts, at `core_clk` 1062.5 MHz (941 ps).
 
-Releases 1.0, 1.1 and 1.2 are signed off, with SIGNOFF PASS at every level under `signoff run
---release` and `signoff/pending` empty. Release 1.0 (commit ebccb0d) is the block as described above. Release
+Releases 1.0 to 1.3 are signed off, with SIGNOFF PASS at every level under `signoff run --release`
+and `signoff/pending` empty. Release 1.0 (commit ebccb0d) is the block as described above. Release
 1.1 (commit e0469ec) is a functional ECO of its top that adds the FRAMES_READ register (register
-map 1.1, `doc/interface.rst`), and release 1.2 (commit b0d5826) is the 1.1 block rebuilt from RTL
-as a 1.2 GHz grade (`core_clk` 833 ps). Release 1.3, a low-power build of 1.1 with clock gates on
-the banks, the valid array, the divider lane, the pipeline stages and the frame buffer, is not yet
-released: its development layouts meet every target and give SIGNOFF PASS at both levels under
-`signoff run --record`, and the release build (`make signoff` from a clean clone) and its
-`--release` runs are still to be made. The notes of each release, with its runs and open items, are
-in `doc/release_notes.rst`.
+map 1.1, `doc/interface.rst`), release 1.2 (commit b0d5826) is the 1.1 block rebuilt from RTL as a
+1.2 GHz grade (`core_clk` 833 ps), and release 1.3 (the commit that adds its release notes) is a
+low-power build of 1.1 at the released periods, with clock gates on the banks, the valid array,
+the divider lane, the pipeline stages and the frame buffer (partition 16.95 mW, block 91.49 mW,
+against 27.37 mW and 140.87 mW). The notes of each release, with its runs and open items, are in
+`doc/release_notes.rst`.
 
 ![flx_top of release 1.0 after routing, run t9](runs/flx_top_routed.png)
 
@@ -27,10 +26,10 @@ in `doc/release_notes.rst`.
 The 1.0 figures are from runs q13 and t9 (`make gds` at 8 threads from the files of commit
 8274a64), the 1.1 figures from run e2 (`make eco1` from the files of commit a322d88) and the grade's
 from runs gq4 and gt3, built by `make signoff` from a fresh clone of commit c7ab5ff. The low-power
-build's figures are from development runs lq4 and lt1 (`make gds` at 8 threads from the files of
-commit 391e1cb), not yet from a release build. Each level was judged by its full sign-off run on that
-layout (`signoff run --record`, and for the grade then `--release`), and the own checks ran on the
-same final databases. Timing is with extracted
+build's figures are from its release build (`make signoff` at 8 threads from a fresh clone of commit
+85e199a), whose layouts equal development runs lq4 and lt1. Each level was judged by its full
+sign-off run on that layout (`signoff run --record`, and for the grade and the low-power build then
+`--release`), and the own checks ran on the same final databases. Timing is with extracted
 parasitics, 5% derates and 10% on the SRAMs, whose views are typical only, so SRAM-related figures
 are estimates. The last column names the sign-off check or `make` target that gives each figure,
 and the run records are in `runs/`.
@@ -40,7 +39,7 @@ and the run records are in `runs/`.
 | Setup, core_clk | 941 ps | partition +32.7 ps, top +163.8 ps (SS) | +153.0 ps (SS) | 833 ps: partition +15.5 ps, top +100.7 ps (SS) | partition +18.3 ps, top +159.1 ps (SS) | `slack` |
 | Hold, SS, TT and FF | 8 ps uncertainty; 1.1: 5 ps kept at the top | partition +10.7 ps (FF), top +2.3 ps (FF) | +8.2 ps (FF), +34.2 ps (SS) | partition +13.6 ps (FF, goal 10 ps), top +10.8 ps (FF, goal 5 ps) | partition +10.9 ps (FF, goal 10 ps), top +9.4 ps (FF, goal 5 ps) | `slack`, `goals` |
 | Flat timing, setup / hold | no negative slack | func SS +62.4 / +24.3, FF +319.7 / +2.3; shift SS +405.0 / +24.3, FF +527.0 / +2.3 ps | func SS +62.4 / +34.2, FF +323.6 / +8.2; shift SS +401.7 / +34.2, FF +525.0 / +8.2 ps | func SS +123.6 / +26.6, FF +322.4 / +10.8; shift SS +446.7 / +32.1, FF +556.1 / +10.8 ps | func SS +31.5 / +40.6, FF +301.9 / +9.4; shift SS +446.1 / +43.5, FF +550.4 / +9.4 ps | flat-timing |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks each level | **SIGNOFF PASS**, 30 checks (`frozen` and goals included) | **SIGNOFF PASS** under `--release`, 31 checks each level | development runs lq4 and lt1: **SIGNOFF PASS** under `--record`, 30 checks each level; release runs not yet made | `runs/signoff_*.txt` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks each level | **SIGNOFF PASS**, 30 checks (`frozen` and goals included) | **SIGNOFF PASS** under `--release`, 31 checks each level | **SIGNOFF PASS** under `--release`, 31 checks each level | `runs/signoff_*.txt` |
 | ECO extent | bounds from the patch's cone | | 616 cells added (at most 646), 177 removed (195), 0 moved, 0 resized, 1,260 nets rerouted (1,390) | not an ECO; outlines, pins and pin order frozen against 1.0 | not an ECO; outlines, pins and pin order frozen against 1.0 | `frozen`, `goals` |
 | core_clk port to the four partition pins | within 20 ps | 206.7 to 213.6 ps, spread 6.9 ps (FF 121.3 to 125.8 ps) | 207.3 to 214.2 ps, spread 7.0 ps (FF 122.2 to 126.7 ps) | 207.2 to 210.9 ps, spread 3.7 ps (FF 121.1 to 123.7 ps) | 212.0 to 212.7 ps, spread 0.7 ps (FF 129.6 to 130.1 ps) | clock-report |
 | Partition pin to its flops | 300 ps, skew 80 ps | 130.9 to 153.2 ps, skew 22.3 ps | same partition | 131.1 to 151.8 ps, skew 20.7 ps | 134.1 to 185.5 ps, skew 51.4 ps (FF 73.5 to 114.4 ps, 41.0 ps) | clock-report |
@@ -69,12 +68,13 @@ and the run records are in `runs/`.
 
 `signoff/pending` is empty. Each item is given in full under its release in `doc/release_notes.rst`.
 
-- Release 1.3, the low-power build (plan in the specification's low-power section, runs in
-  `runs/lowpower_study.rst`, `runs/lowpower_clock_tree.rst` and `runs/lowpower_closure.rst`): its
-  release build and `--release` runs are not yet made, so it is not signed off.
-- The low-power bank gates' hang put two gates on one branch net of run lq4, whose leaf buffers see
-  up to 67.5 ps of slew at TT (row 41), and the routed repair can stop on a pin without access
-  (DRT-1231), as in run lq5; both are open (`runs/lowpower_closure.rst`).
+- The low-power bank gates' hang put two gates on one branch net of release 1.3's partition, whose
+  leaf buffers see up to 67.5 ps of slew at TT (row 41 of the review), and the top's frame-buffer
+  target mixes two roots (row 42). One gate to a net keeps every clock input below the root under
+  48 ps in development run lq5c, which is not in the release (`runs/lowpower_closure.rst`).
+- The routed repair can stop on a pin without access (DRT-1231) where a kept wire ends on a gcell
+  line over the pin. Release 1.3's partition passes with the repair's neighbours rerouted; the fix
+  of the traced cause (those nets routed anew) is in run lq5c only.
 - The low-power saving in the SRAMs rests on their Liberty views, which charge every clock edge
   whatever the chip enable, and is an estimate.
 - Sign-off's `equiv` proves the low-power netlists equal to their own RTL. That RTL keeps release
