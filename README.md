@@ -13,7 +13,7 @@ Releases 1.0 to 1.3 are signed off, with SIGNOFF PASS at every level under `sign
 and `signoff/pending` empty. Release 1.0 (commit ebccb0d) is the block as described above. Release
 1.1 (commit e0469ec) is a functional ECO of its top that adds the FRAMES_READ register (register
 map 1.1, `doc/interface.rst`), release 1.2 (commit b0d5826) is the 1.1 block rebuilt from RTL as a
-1.2 GHz grade (`core_clk` 833 ps), and release 1.3 (the commit that adds its release notes) is a
+1.2 GHz grade (`core_clk` 833 ps), and release 1.3 (commit 449ce6f) is a
 low-power build of 1.1 at the released periods, with clock gates on the banks, the valid array,
 the divider lane, the pipeline stages and the frame buffer (partition 16.95 mW, block 91.49 mW,
 against 27.37 mW and 140.87 mW). The notes of each release, with its runs and open items, are in
