@@ -626,8 +626,10 @@ started once and run end to end (3 hours 25 minutes). Its low-power layouts
 equal development runs lq4 and lt1 (every database, netlist, DEF and view
 byte for byte, the SPEF files but for their date and the GDS files but for
 their time stamps), so the run records of ``runs/lowpower_clock_tree.rst``
-and ``runs/lowpower_closure.rst`` describe them. The table is from the
-release runs and the own checks of the release build.
+and ``runs/lowpower_closure.rst`` describe them. Its layouts of releases 1.0
+to 1.2 equal those of the 1.2 release build (final databases and netlists
+byte for byte). The table is from the release runs and the own checks of the
+release build.
 
 .. list-table::
    :header-rows: 1
