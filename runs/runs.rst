@@ -401,6 +401,10 @@ end in 3 hours 25 minutes, rebuilt lq4 and lt1 exactly (databases, netlists, DEF
 byte) besides the layouts of releases 1.0 to 1.2, and judged all seven (`sign-off runs
 <signoff_runs.rst>`_).
 
+``make ci`` ran from a fresh clone of commit 2da8cb3, whose files differ from release 1.3's commit
+449ce6f in the README only, with an empty home folder (through ``.ci/run``, with a cleared
+environment) and ended ``ci: 15 passed, 0 failed`` in about 10 minutes.
+
 ``make ci`` ran from a fresh clone of commit 2665353, whose files differ from release 1.2's commit
 b0d5826 in documents and run records only, with an empty home folder (through ``.ci/run``, with a
 cleared environment) and ended ``ci: 12 passed, 0 failed`` in about 14 minutes.
