@@ -434,8 +434,11 @@ layouts.
        75.6 and 42.4 ps.
      - minor
      - Open. A target over the flops that the gate's own root reaches was
-       tried with row 41's change in run lq5 and taken back with it.
-     - open
+       tried with row 41's change in run lq5 and taken back with it. Run lt2,
+       on lq5c's views, hung the macros 9 ps before to 34 ps after that
+       target and passed sign-off but for ``levels`` and ``record``; the
+       release build keeps lt1's flow.
+     - run lt2 (``runs/lowpower_closure.rst``)
    * - 43
      - Low-power build, changed clock tree: the specification and the
        closure record gave experiment x2's copy counts (64, 8 and 4) for

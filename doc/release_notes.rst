@@ -795,8 +795,10 @@ Open items
   to a net, with a 50 ps slew bound at SS, keeps every clock input below the
   root under 48 ps at TT in development run lq5c, whose routed repair needed
   the nets split on a gcell line over a pin routed anew
-  (``runs/lowpower_closure.rst``). Neither change is in this release, and the
-  top's target was not tried apart from it.
+  (``runs/lowpower_closure.rst``). Development run lt2 built the top on
+  lq5c's views with the target from the gate's own root and passed sign-off
+  but for ``levels`` and ``record``, which a development folder cannot pass.
+  Neither change is in this release.
 - The routed repair can stop on a pin without access (DRT-1231) where a kept
   wire ends on a gcell line over the pin. The release build's partition passes
   with the repair's neighbours rerouted; the traced cause and its fix are in

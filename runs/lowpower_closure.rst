@@ -396,6 +396,29 @@ release build stay lq4's, whose routed repair passed with its neighbours
 rerouted, and the next build of the partition with the hang of lq5 would take
 the change into ``flow/eco.tcl``.
 
+Top on lq5c (run lt2)
+---------------------
+
+Run lt2 built the top on lq5c's views (``make gds LEVEL=flx_top_lp`` at 8
+threads in the same scratch folder, the partition's files held as they were)
+with the frame-buffer gates' target taken from the flops that the gate's own
+root reaches (row 42). The targets moved from the mixed 305.8 ps of lt1 to the
+flops below ``u_gate_fb``, and the four macros hung 11 to 34 ps after them and
+one 9 ps before::
+
+    fb0_even.u_ram/clk on u_fb0_even_gate.u_icg, from clknet_3_4__leaf_buffer_clk, at 349.1 ps at SS against 315.2 ps at the flops of its clock
+    fb1_odd.u_ram/clk on u_fb1_odd_gate.u_icg, from clknet_2_0_0_buffer_clk, at 307.1 ps at SS against 316.4 ps at the flops of its clock
+
+The routed repair added one hold buffer, took 31 kept nets split on a gcell
+line over a pin besides its own, and the router ended at 0 violations. Its
+plain sign-off run passed 29 checks. ``levels`` failed, since the partition's
+run folder held lq5c's verdict (``rebuilt`` failed there), and ``record``
+failed, since lt2's setup slack (+101.7 ps, its worst path from
+``frame_enable[0]_reg`` into the frame writer) is not lt1's recorded
++159.1 ps. It read 91.54 mW and +11.6 ps of hold at FF. Together, lq5c and lt2
+show both review fixes to sign-off in development. They are not in release
+1.3, whose flow is lq4's and lt1's.
+
 Surviving mutants
 -----------------
 

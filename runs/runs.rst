@@ -390,11 +390,23 @@ extract afresh and are recorded in ``signoff.csv``.
      - +9.4
      - 0
      - 0
+   * - lt2, top on lq5c's views, frame-buffer target from the gate's own root (scratch flow copy)
+     - flx_top_lp
+     - final, extracted
+     - 12,782
+     - 1,281
+     - 13.4%
+     - +101.6
+     - 0
+     - +11.6
+     - 0
+     - 0
 
 Run p1 is the low-power build's power study (`record <lowpower_study.rst>`__), runs lq1 to lq4
-its clock tree (`record <lowpower_clock_tree.rst>`__), and lq4, lt1, lq5, lq5b and lq5c its routing
+its clock tree (`record <lowpower_clock_tree.rst>`__), and lq4, lt1, lq5, lq5b, lq5c and lt2 its routing
 and closure (`record <lowpower_closure.rst>`__), each ``make gds`` at 8 threads but lq5b and lq5c,
-which reran single stages in a scratch build folder (lq5c's routed repair at 4 threads). Runs lq4
+which reran single stages in a scratch build folder (lq5c's routed repair at 4 threads); lt2 was
+built there on lq5c's views. Runs lq4
 and lt1 were made from the files of commit 391e1cb. The release build, ``make signoff`` at 8
 threads from a fresh clone of commit 85e199a with ``build/`` a new empty folder, run once end to
 end in 3 hours 25 minutes, rebuilt lq4 and lt1 exactly (databases, netlists, DEF and views byte for

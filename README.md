@@ -71,7 +71,8 @@ and the run records are in `runs/`.
 - The low-power bank gates' hang put two gates on one branch net of release 1.3's partition, whose
   leaf buffers see up to 67.5 ps of slew at TT (row 41 of the review), and the top's frame-buffer
   target mixes two roots (row 42). One gate to a net keeps every clock input below the root under
-  48 ps in development run lq5c, which is not in the release (`runs/lowpower_closure.rst`).
+  48 ps in development run lq5c, and the top on it (run lt2) takes its target from the gate's own
+  root; neither is in the release (`runs/lowpower_closure.rst`).
 - The routed repair can stop on a pin without access (DRT-1231) where a kept wire ends on a gcell
   line over the pin. Release 1.3's partition passes with the repair's neighbours rerouted; the fix
   of the traced cause (those nets routed anew) is in run lq5c only.
