@@ -797,8 +797,9 @@ Open items
   the nets split on a gcell line over a pin routed anew
   (``runs/lowpower_closure.rst``). Development run lt2 built the top on
   lq5c's views with the target from the gate's own root and passed sign-off
-  but for ``levels`` and ``record``, which a development folder cannot pass.
-  Neither change is in this release.
+  but for ``levels`` (the partition's folder held lq5c's verdict, which
+  failed ``rebuilt`` there) and ``record`` (lt1's row). Neither change is in
+  this release.
 - The routed repair can stop on a pin without access (DRT-1231) where a kept
   wire ends on a gcell line over the pin. The release build's partition passes
   with the repair's neighbours rerouted; the traced cause and its fix are in
