@@ -149,6 +149,6 @@ written starts again from synthesis.
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the sign-off tool's design descriptions |
 | `tests/` | model, lane, floorplan and CI scripts, golden cases |
-| `tools/` | reciprocal table generator, worst-path, timing-class and power summaries |
+| `tools/` | reciprocal table generator, worst-path, timing-class, power and clock-tree slew summaries |
 | `runs/` | run table, run records, layout pictures |
 | `doc/` | specification, interface, constraints, integration notes, review table, release notes |
