@@ -457,27 +457,8 @@ domain alone at any time, with the effects given in the interface document.
 While a domain is in reset its ports accept no transfer. The resets act
 synchronously, so the minimum lengths count only while the clocks run. At
 power-up each reset must therefore stay low until the clocks run, and then for
-at least its minimum length.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Reset
-     - Minimum low time
-     - Cycles of its clock
-   * - ``core_rst_n``
-     - 12.23 ns
-     - 13 ``core_clk``
-   * - ``evt_n_rst_n``, ``evt_s_rst_n``
-     - 10 ns
-     - 4 ``evt_clk_n`` or ``evt_clk_s``
-   * - ``out_rst_n``
-     - 10 ns
-     - 4 ``out_clk``
-   * - ``cfg_rst_n``
-     - 10 ns
-     - 6 ``cfg_clk``
+at least its minimum length, which the interface document gives for each
+reset and each released period (Resets, Minimum reset length).
 
 The release needs no length. The AXI4-Lite master must be reset with
 ``cfg_rst_n`` and the stream receiver with ``out_rst_n``, because a
@@ -485,13 +466,12 @@ transaction in flight is dropped on that side.
 
 After a core reset each partition discards events until the first
 ``frame_start`` that the sequencer takes, so the sensor may keep running
-through it. A strobe is taken from the 35th ``core_clk`` edge after the rise
-of ``core_rst_n``. Strobes on edges 5 to 33 are ignored and counted as early
-starts, and strobes on edges 1 to 3 are ignored without a count. On edges 4
-and 34 either may happen. The frame that follows a core reset runs with all
-four quadrants enabled. Software writes ENABLE and DEAD_TIME before that
-frame's ``frame_end``, when they are sampled. The first transfer after each of
-the other resets is given in the interface document.
+through it. Strobes inside the gate hold that follows the reset are ignored,
+and the edges from which one is taken are given in the interface document
+(Resets, First transfer after a reset), as is the first transfer after each of
+the other resets. The frame that follows a core reset runs with all four
+quadrants enabled. Software writes ENABLE and DEAD_TIME before that frame's
+``frame_end``, when they are sampled.
 
 Scan
 ----

@@ -203,7 +203,9 @@ clock, and every output changes only after a rising edge of its clock.
      - Chain inputs and outputs, numbered as in the integration notes. Tied
        to 0 in the RTL and connected by scan insertion.
 
-The AXI4-Lite slave has one write and one read in flight at most. AW and W
+The AXI4-Lite slave has one write and one read in flight at most. A request
+offered while one of its kind is in flight waits, with its ready at 0, until
+the earlier response has been taken. AW and W
 may come in either order or in the same cycle, and the write response follows
 both. The read and write channels are independent. A valid, once 1, is held
 with its payload until the ready, as AXI requires of both sides.
@@ -705,9 +707,9 @@ The DRAIN wait of 16 cycles ends inside the drain of the FIFO, so it adds
 nothing. The gap is 1114 cycles (1048.3 ns) at one lane, 602 cycles
 (566.5 ns) at two and 346 cycles (325.6 ns) at four.
 
-The stream sends a frame in 1024 ``out_clk`` cycles (2.56 us) at best. A
-frame period shorter than that for long, or ``axis_tready`` held low, fills
-both buffers and leads to overruns.
+With ``axis_tready`` at 1, the 1024 beats of a frame leave on consecutive
+``out_clk`` cycles (2.56 us). A frame period shorter than that for long, or
+``axis_tready`` held low, fills both buffers and leads to overruns.
 
 Frame buffer and stream order
 -----------------------------
@@ -747,6 +749,16 @@ of word w and beat ``2w + 1`` carries bits [127:64].
 ``axis_tuser`` is 1 on beat 0 and ``axis_tlast`` on beat 1023. Frames follow
 one another in the order in which they were written, and a frame lost to an
 overrun leaves no beat.
+
+With the port idle and ``axis_tready`` at 1, the first beat of a full buffer
+is presented within 5 ``out_clk`` cycles of the edge that sets its full bit,
+at both released periods. The reader takes the buffer at the next
+``core_clk`` edge, reads word 0 and pushes it into the stream FIFO at the
+fourth edge (3.76 ns after the full bit, 3.33 ns at 833 ps). The write
+pointer reaches the ``out_clk`` synchronizer within 700 ps, 4.46 ns after the
+full bit at most (4.03 ns), so its first sampling edge is at most the third
+``out_clk`` edge. The second stage and the port register follow on the fourth
+and fifth.
 
 Requests that meet
 ------------------
@@ -881,7 +893,18 @@ A reset of ``evt_n_rst_n`` alone acts on quadrants 0 and 1, and one of
 - Both sides of the event FIFO are reset, the read side from the
   partition's own synchronizer on ``core_clk``. Events in the FIFO, its head
   register included, and events sent during the reset are discarded without
-  being counted.
+  being counted, with this window at the fall. An event sampled on the first
+  ``evt_clk`` edge after the fall is either taken as if sampled before the
+  fall or discarded without a count, and the accepted ones keep their order.
+  From edge 2 on, events are discarded. The read side enters reset within
+  5 ``core_clk`` edges of the fall, or 9 with the quadrant's gate closed,
+  which must open first, and the events that it has not issued by then are
+  discarded. The write pointer of an event and the reset cross into
+  ``core_clk`` alike, through two synchronizer stages and one register, so
+  an event is issued only if its pointer reaches the first stage no later
+  than the reset. The reset reaches it within 700 ps of the fall and is
+  sampled within one ``core_clk`` period more, 1.64 ns after the fall at most
+  (1.53 ns at 833 ps), before the second ``evt_clk`` edge.
 - An event already issued completes normally. The pixel state, EVENTS and
   STALLS are not affected. DROPS keeps its value, and the reset adds nothing
   to it.
@@ -929,28 +952,39 @@ chains that each reset must complete while it is asserted are these.
      - In each partition the event FIFO's read side enters reset one edge
        after ``core_rst_n`` at the partition, or two with the gate closed,
        because the gate-enable flop must open first. It must stay in reset
-       until the write side has cleared its pointer and drop count, which
-       takes up to 4 ``evt_clk`` edges after the read side's reset level
-       (10 ns), since its first sampling edge lies within 2.5 ns and
-       synchronizer, write-side reset register and pointer follow. The read
-       side samples the write pointer again one edge after it leaves reset.
-       With L cycles of reset at the partition that sample comes L x 0.941
-       ns after the read side entered reset in the worst case, so L = 12
-       gives 11.3 ns against the 10 ns needed. The top's synchronizer may
+       until the write side has cleared its pointer and drop count and the
+       cleared values have reached the read side. The read side's reset
+       level reaches the ``evt_clk`` synchronizer within 2.3 ns, the bound
+       of that path, and its first sampling edge comes within one
+       ``evt_clk`` period more (4.8 ns). The second stage, the write side's
+       reset register and the pointer follow on three more edges (7.5 ns),
+       and the cleared Gray pointer reaches the read side's synchronizer
+       within 0.7 ns: 13.0 ns after the read side entered reset, at every
+       period. The read side samples the write pointer again one edge after
+       it leaves reset. With L cycles of reset at the partition that sample
+       comes L core periods after the read side entered reset in the worst
+       case, so L = 14 gives 13.17 ns at 941 ps and L = 16 gives 13.33 ns at
+       833 ps, against the 13.0 ns needed. The top's synchronizer may
        shorten the low by one cycle.
-     - 12 core cycles at the partition, 13 at the port
+     - 941 ps: 14 core cycles at the partition, 15 at the port. 833 ps: 16
+       and 17.
    * - ``evt_n_rst_n``, ``evt_s_rst_n``
-     - The write side clears its pointer and drop count within 4 ``evt_clk``
-       edges of the fall (10 ns). The read side leaves reset at least
-       3 core edges after the rise and samples the write pointer one edge
-       later (2.82 ns), so the reset must last 10 - 2.82 = 7.18 ns. With the
-       gate closed, the read side first sees the reset after the top's
-       synchronizer (up to 3 edges), the hold register, the gate-enable
-       flop and the gate, 6 core edges (5.65 ns), which is shorter.
-     - 7.18 ns
+     - The fall reaches the write side's synchronizer within 700 ps, which
+       samples it within one ``evt_clk`` period more. The second stage, the
+       write side's reset register and the pointer follow on three more
+       edges, and the cleared pointer and drop count reach the read side's
+       synchronizer within 700 ps: 0.7 + 2.5 + 7.5 + 0.7 = 11.4 ns after
+       the fall. The read side leaves reset at least 3 core edges after the
+       rise and samples the write pointer one edge later (2.82 ns at 941 ps,
+       2.50 ns at 833 ps), so the reset must last 11.4 - 2.82 = 8.58 ns
+       (8.90 ns at 833 ps). With the gate closed, the read side first sees
+       the reset after the top's synchronizer (up to 3 edges), the hold
+       register, the gate-enable flop and the gate, 6 core edges (5.65 ns,
+       5.00 ns at 833 ps), which is shorter.
+     - 8.58 ns at 941 ps, 8.90 ns at 833 ps
    * - ``cfg_rst_n``
      - Configuration synchronizer, 2 cfg periods.
-     - 2 x 1.882 = 3.76 ns
+     - 2 x 1.882 = 3.76 ns (2 x 1.666 = 3.33 ns at 833 ps)
    * - ``out_rst_n``
      - Stream synchronizer, 2 out periods. Both stream FIFO requests are
        held until acknowledged, so the handshake adds nothing.
@@ -962,7 +996,9 @@ reset, which comes within 5 core cycles of the port's rise, and the
 stream FIFO's write side waits for the acknowledgement.
 
 The minimum lengths keep margin over these chains and are whole cycles of
-the clock of each port:
+the clock of each port. The ``core_rst_n`` minimum differs between the
+released periods: 941 ps (releases 1.0, 1.1 and 1.3) and 833 ps (release
+1.2). The others are the same at both.
 
 .. list-table::
    :header-rows: 1
@@ -972,8 +1008,8 @@ the clock of each port:
      - Minimum low time
      - In cycles of its own clock
    * - ``core_rst_n``
-     - 12.23 ns
-     - 13 ``core_clk`` cycles
+     - 14.12 ns at 941 ps, 14.16 ns at 833 ps
+     - 15 ``core_clk`` cycles at 941 ps, 17 at 833 ps
    * - ``evt_n_rst_n``, ``evt_s_rst_n``
      - 10 ns
      - 4 ``evt_clk`` cycles
@@ -1004,9 +1040,10 @@ the rise.
        from edge 35 on is taken. On edges 4 and 34 either may happen. The
        AXI4-Lite port is not affected.
    * - ``evt_n_rst_n``, ``evt_s_rst_n``
-     - Events on edges 1 to 5 are discarded. Events from edge 8 on are
-       accepted. On edges 6 and 7, each event is either accepted or
+     - Events on edges 1 to 5 are discarded. Events from edge 10 on are
+       accepted. On edges 6 to 9, each event is either accepted or
        discarded without a count, and the accepted ones keep their order.
+       The same at 941 ps and 833 ps.
    * - ``cfg_rst_n``
      - The ready outputs rise at edge 3 or 4, so a request offered on edge 1
        is taken at edge 4 or 5. Every request completes normally.
@@ -1014,3 +1051,17 @@ the rise.
      - ``axis_tvalid`` stays 0 at least through edge 7, since the handshake
        with the core side must run first. The first beat after the reset is
        beat 0 of a frame.
+
+The window after an event reset comes from the write side of the event
+FIFO, which leaves reset only after the read side's release has crossed back
+into ``evt_clk``. The rise reaches the partition's ``core_clk`` synchronizer
+within 700 ps and is sampled within one core period more, and the read
+side's reset register rises two edges later, at most 0.7 + 3 x 0.941 =
+3.52 ns after the rise (3.20 ns at 833 ps). The path to the ``evt_clk`` synchronizer takes up
+to 2.3 ns, and its first sampling edge comes within one ``evt_clk`` period
+more, at most 5.82 ns after the rise (5.50 ns): edge 4 at the latest, and
+edge 1 at the earliest. The second stage, the write side's reset register and
+the two stages of the enable synchronizer follow, so the first event is
+accepted 5 edges after that sampling edge, on edges 6 to 9. The write side's
+own synchronizer samples the rise on edge 1 or 2, which alone would allow
+events from edge 6 or 7, so it never sets the later bound.
