@@ -5,6 +5,8 @@ partition=$2
 scratch=$3
 here=$(dirname "$0")
 status=0
+# the links below have other folder names, so each run names the levels' configurations
+configs="--top-config signoff/$(basename "$top").toml --partition-config signoff/$(basename "$partition").toml"
 
 # a case passes only when the check fails with the given reason, since a check that fails on
 # every input would pass them all otherwise
@@ -20,7 +22,7 @@ link_copy() {
 expect_fail() {
   local name=$1 reason=$2
   shift 2
-  python3 "$here/run_flat.py" --out "$scratch/$name/reports" "$@" > "$scratch/$name/summary.txt" 2>&1
+  python3 "$here/run_flat.py" --out "$scratch/$name/reports" $configs "$@" > "$scratch/$name/summary.txt" 2>&1
   local code=$?
   if [ $code -eq 1 ] && grep -q "^FLAT TIMING FAIL" "$scratch/$name/summary.txt" &&
      grep -q "$reason" "$scratch/$name/summary.txt"; then
@@ -69,5 +71,21 @@ printf 'module flx_quadrant();\nendmodule\n' > "$scratch/wrong_netlist/partition
 mv "$scratch/wrong_netlist/partition/layout/final.v.new" "$scratch/wrong_netlist/partition/layout/final.v"
 expect_fail wrong_netlist "no result" --top "$top" \
   --partition "$scratch/wrong_netlist/partition" --clocks "${FLAT_CLOCKS:-propagated}"
+
+# the partition's constraints of another clock period than the top's
+mkdir -p "$scratch/other_period"
+other=signoff/flx_quadrant_1200.toml
+[ "$(basename "$partition")" = flx_quadrant_1200 ] && other=signoff/flx_quadrant.toml
+expect_fail other_period "clock periods differ" --top "$top" --partition "$partition" \
+  --partition-config "$other" --clocks "${FLAT_CLOCKS:-propagated}"
+
+# a top folder whose name has no sign-off configuration, and none given: no constraints are guessed
+mkdir -p "$scratch/no_config"
+link_copy "$top" "$scratch/no_config/top"
+saved=$configs
+configs=""
+expect_fail no_config "no sign-off configuration signoff/top.toml" --top "$scratch/no_config/top" \
+  --partition "$partition" --clocks "${FLAT_CLOCKS:-propagated}"
+configs=$saved
 
 exit $status

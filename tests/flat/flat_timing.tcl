@@ -2,6 +2,9 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_dir $::env(FLAT_TOP)
 set partition_dir $::env(FLAT_PARTITION)
+# the SDC files of this mode in each level's own sign-off configuration
+set top_sdc $::env(FLAT_TOP_SDC)
+set partition_sdc $::env(FLAT_PARTITION_SDC)
 set report_dir $::env(FLAT_REPORTS)
 set kit_dir $::env(KIT_DIR)
 set platform_dir $::env(PLATFORM_DIR)
@@ -75,11 +78,126 @@ if {![info exists ::env(FLAT_CLOCKS)] || $::env(FLAT_CLOCKS) ne "ideal"} {
 } else {
   set ::clock_tree_built 0
 }
-read_sdc constraints/flx_top.$mode.sdc
+foreach file $top_sdc {
+  read_sdc $file
+}
 
-# the top's SDC derates only its own macros
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# What an SDC sets, read without a design: each file is sourced in an interpreter of its own whose
+# object queries return {kind patterns} and whose constraint commands append a record. A command
+# that is neither recorded nor listed as ignored stops the session, so that a constraint added to a
+# level's SDC cannot be left out here unseen.
+proc sdc_records {files} {
+  set child [interp create]
+  $child eval {
+    set ::records {}
+    rename source ::tcl_source
+    proc source {file} {
+      # the sign-off's mean-arrival helper needs a design; at_mean_arrival stands in for it
+      if {$file eq "/opt/signoff/sdc.tcl"} {
+        return
+      }
+      uplevel #0 [list ::tcl_source $file]
+    }
+    proc at_mean_arrival {clock} {
+      return [list -clock $clock]
+    }
+    foreach {command kind} {get_ports ports get_cells cells get_pins pins get_clocks clocks
+        get_lib_cells lib_cells} {
+      proc $command {args} [format {
+        return [list %s [concat {*}[lsearch -all -inline -not -glob $args -*]]]
+      } $kind]
+    }
+    foreach command {all_inputs all_outputs all_clocks} {
+      proc $command {} [list return [list $command {}]]
+    }
+    foreach command {set_driving_cell set_load set_input_delay set_output_delay
+        set_clock_uncertainty set_case_analysis} {
+      proc $command {args} {}
+    }
+    proc option {arguments name} {
+      set index [lsearch -exact $arguments $name]
+      if {$index < 0} {
+        return {}
+      }
+      return [lindex $arguments [expr {$index + 1}]]
+    }
+    proc create_clock {args} {
+      lappend ::records [list clock [option $args -name] [option $args -period]]
+    }
+    proc set_max_delay {args} {
+      set value [lindex [lsearch -all -inline -regexp $args {^[0-9.]+$}] 0]
+      lappend ::records [list max_delay $value [option $args -from] [option $args -to] \
+        [expr {"-ignore_clock_latency" in $args}]]
+    }
+    proc set_false_path {args} {
+      set side [expr {"-hold" in $args ? "hold" : ("-setup" in $args ? "setup" : "both")}]
+      lappend ::records [list false_path $side [option $args -from] [option $args -to]]
+    }
+    proc set_timing_derate {args} {
+      set early [expr {"-early" in $args ? "early" : "late"}]
+      set type [expr {"-cell_delay" in $args ? "cell" : "net"}]
+      set value [lindex [lsearch -all -inline -regexp $args {^[0-9.]+$}] 0]
+      set object {}
+      foreach argument $args {
+        if {[llength $argument] == 2 && [lindex $argument 0] in {lib_cells cells pins ports clocks}} {
+          set object $argument
+        }
+      }
+      lappend ::records [list derate $early $type $value $object]
+    }
+  }
+  foreach file $files {
+    $child eval [list source $file]
+  }
+  set records [$child eval {set ::records}]
+  interp delete $child
+  return $records
+}
+
+set top_records [sdc_records $top_sdc]
+set partition_records [sdc_records $partition_sdc]
+
+proc clock_periods {records} {
+  set periods {}
+  foreach record $records {
+    if {[lindex $record 0] eq "clock"} {
+      dict set periods [lindex $record 1] [lindex $record 2]
+    }
+  }
+  return $periods
+}
+
+# The partition must have been constrained at the clocks that the top gives it: its core clock is
+# the top's, and its event clock is the copy's event clock.
+set top_periods [clock_periods $top_records]
+set partition_periods [clock_periods $partition_records]
+foreach {partition_clock top_clocks} {core_clk core_clk evt_clk {evt_clk_n evt_clk_s}} {
+  foreach top_clock $top_clocks {
+    if {![dict exists $partition_periods $partition_clock] || ![dict exists $top_periods $top_clock]} {
+      error "clock periods: $partition_clock or $top_clock is not created in the constraints"
+    }
+    set inner [dict get $partition_periods $partition_clock]
+    set outer [dict get $top_periods $top_clock]
+    if {$inner != $outer} {
+      error "clock periods differ: partition $partition_clock $inner ps, top $top_clock $outer ps"
+    }
+  }
+}
+
+# the partition's global derates must equal the top's, since only the top's are read
+proc global_derates {records} {
+  set derates {}
+  foreach record $records {
+    lassign $record kind early type value object
+    if {$kind eq "derate" && $object eq {}} {
+      dict set derates "$early $type" $value
+    }
+  }
+  return $derates
+}
+if {[global_derates $top_records] ne [global_derates $partition_records]} {
+  error "derates differ: top [global_derates $top_records], partition [global_derates $partition_records]"
+}
 
 proc cells_of {patterns} {
   set cells [get_cells -quiet $patterns]
@@ -89,37 +207,116 @@ proc cells_of {patterns} {
   return $cells
 }
 
-# The partition's own crossings, as its SDC bounds them, on the top's clock of each copy. The
-# top's bounds to the pins evt_rst_n and ctl_enable end at hierarchical pins, which are no
-# endpoints here, so the whole path takes the sum: 700 ps from the reset port to both first
-# stages, and 2300 ps from the top's enable flop to the enable synchronizer.
-proc constrain_partition {instance event_clock event_reset} {
-  set stages [cells_of [list $instance/*u_event_fifo*u_evt_reset*stage1* \
-    $instance/*u_event_fifo*u_evt_in_core_reset*stage1*]]
-  set_max_delay 700 -ignore_clock_latency -from [get_ports $event_reset] -to $stages
-  set_false_path -hold -from [get_ports $event_reset] -to $stages
-
-  set gray_to_core [cells_of [list $instance/*u_event_fifo*u_write_pointer_sync*stage1* \
-    $instance/*u_event_fifo*u_drop_sync*stage1*]]
-  set_max_delay 700 -ignore_clock_latency -from [get_clocks $event_clock] -to $gray_to_core
-  set_false_path -hold -from [get_clocks $event_clock] -to $gray_to_core
-
-  set event_words [cells_of $instance/*u_event_fifo*storage*]
-  set_max_delay 1600 -ignore_clock_latency -from $event_words -to [get_clocks core_clk]
-  set_false_path -hold -from $event_words -to [get_clocks core_clk]
-
-  set gray_to_event [cells_of $instance/*u_event_fifo*u_read_pointer_sync*stage1*]
-  set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $gray_to_event
-  set_false_path -hold -from [get_clocks core_clk] -to $gray_to_event
-
-  set levels_to_event [cells_of [list $instance/*u_event_fifo*u_enable_sync*stage1* \
-    $instance/*u_event_fifo*u_read_in_evt_reset*stage1*]]
-  set_max_delay 2300 -ignore_clock_latency -from [get_clocks core_clk] -to $levels_to_event
-  set_false_path -hold -from [get_clocks core_clk] -to $levels_to_event
+# the top's bounds that end at a partition pin, which the flat netlist drops (warning 1551)
+proc top_pin_bound {records instance pin} {
+  set found {}
+  foreach record $records {
+    lassign $record kind value from to
+    if {$kind ne "max_delay" || $from ne {} || [lindex $to 0] ne "pins"} {
+      continue
+    }
+    foreach pattern [lindex $to 1] {
+      if {[string match $pattern $instance/$pin]} {
+        set found $value
+      }
+    }
+  }
+  if {$found eq {}} {
+    error "the top's constraints bound no path to $instance/$pin"
+  }
+  return $found
 }
 
+# A partition object on one copy: its cells below the instance, its event clock as the copy's, and
+# its raw reset port as the top port that drives the pin, with the top's bound to the pin added.
+proc flat_object {object instance event_clock event_reset top_records} {
+  lassign $object kind patterns
+  switch -- $kind {
+    cells {
+      return [list [cells_of [lmap pattern $patterns {string cat $instance/ $pattern}]] 0]
+    }
+    clocks {
+      set names [lmap name $patterns {
+        switch -- $name {
+          core_clk {string cat core_clk}
+          evt_clk {string cat $event_clock}
+          default {error "partition clock $name has no clock at the top"}
+        }
+      }]
+      return [list [get_clocks $names] 0]
+    }
+    ports {
+      if {$patterns ne "evt_rst_n"} {
+        error "partition ports $patterns have no top port in the flat session"
+      }
+      return [list [get_ports $event_reset] [top_pin_bound $top_records $instance evt_rst_n]]
+    }
+    default {
+      error "a partition bound on $kind $patterns cannot be restated in the flat session"
+    }
+  }
+}
+
+# The partition's own crossings, as its SDC bounds them, on the top's clock of each copy. A later
+# bound on the same start and end replaces an earlier one, as in a session of the partition alone.
+proc partition_bounds {records} {
+  set bounds {}
+  foreach record $records {
+    lassign $record kind
+    if {$kind eq "max_delay"} {
+      lassign $record kind value from to ignore_latency
+      dict set bounds [list max_delay $from $to] [list $value $ignore_latency]
+    } elseif {$kind eq "false_path"} {
+      lassign $record kind side from to
+      dict set bounds [list false_path $from $to] $side
+    } elseif {$kind ne "derate" && $kind ne "clock"} {
+      error "unknown record $record"
+    }
+  }
+  return $bounds
+}
+
+set bounds [partition_bounds $partition_records]
+set bound_rows {}
 dict for {instance clocking} $partitions {
-  constrain_partition $instance {*}$clocking
+  lassign $clocking event_clock event_reset
+  dict for {key setting} $bounds {
+    lassign $key kind from to
+    if {$from eq {} || $to eq {}} {
+      error "a partition bound without -from or -to: $key"
+    }
+    lassign [flat_object $from $instance $event_clock $event_reset $top_records] from_objects from_extra
+    lassign [flat_object $to $instance $event_clock $event_reset $top_records] to_objects to_extra
+    if {$kind eq "max_delay"} {
+      lassign $setting value ignore_latency
+      set value [expr {$value + $from_extra + $to_extra}]
+      set flags [expr {$ignore_latency ? "-ignore_clock_latency" : ""}]
+      set_max_delay $value {*}$flags -from $from_objects -to $to_objects
+      if {$instance eq "u_quadrant0"} {
+        lappend bound_rows [format "  %7s ps  from %s to %s" $value [lrange $from 0 1] [lrange $to 0 1]]
+      }
+    } else {
+      set side [expr {$setting eq "both" ? {} : "-$setting"}]
+      set_false_path {*}$side -from $from_objects -to $to_objects
+    }
+  }
+}
+
+# the partition's own derates on macros, which the top's SDC does not name
+foreach record $partition_records {
+  lassign $record kind early type value object
+  if {$kind eq "derate" && $object ne {}} {
+    if {[lindex $object 0] ne "lib_cells"} {
+      error "a partition derate on [lindex $object 0] cannot be restated in the flat session"
+    }
+    set_timing_derate -$early -${type}_delay $value [get_lib_cells [lindex $object 1]]
+  }
+}
+
+# the periods that the session timed with
+set timed_periods {}
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+  lappend timed_periods "$clock=[format %.1f [get_property [get_clocks $clock] period]]"
 }
 
 proc ps {seconds} {
@@ -147,7 +344,10 @@ proc path_rows {path_ends limit} {
 set report [open $report_dir/timing.rpt w]
 puts $report "flat timing of flx_top, mode $mode, corner $corner, clocks\
   [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
-puts $report "top: $top_dir\npartition: $partition_dir\n"
+puts $report "top: $top_dir\npartition: $partition_dir"
+puts $report "top constraints: $top_sdc\npartition constraints: $partition_sdc"
+puts $report "clock periods (ps): $timed_periods"
+puts $report "partition crossing bounds on each copy (as on u_quadrant0):\n[join $bound_rows \n]\n"
 
 # worst slack and failing endpoints by path group
 puts $report [format "%-14s %10s %8s %10s %8s" group setup_ps failing hold_ps failing]
@@ -276,6 +476,9 @@ set seconds [expr {[clock seconds] - $started}]
 set result [open $report_dir/result.txt w]
 puts $result "mode $mode"
 puts $result "corner $corner"
+puts $result "top_sdc $top_sdc"
+puts $result "partition_sdc $partition_sdc"
+puts $result "periods_ps $timed_periods"
 puts $result "setup_wns_ps $setup_wns"
 puts $result "hold_wns_ps $hold_wns"
 puts $result "setup_failing $setup_failing"

@@ -6,6 +6,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 MODES = ("func", "shift")
@@ -18,6 +19,28 @@ def missing_inputs(top, partition):
     for corner in CORNERS:
         needed += [top / f"parasitics/{corner}.spef", partition / f"parasitics/{corner}.spef"]
     return [str(path) for path in needed if not path.is_file()]
+
+
+# The SDC files of each mode, as the level's own sign-off configuration names them: a flat run
+# is timed with the constraints that each level was signed off with.
+def mode_constraints(config):
+    if not config.is_file():
+        raise ValueError(f"no sign-off configuration {config}")
+    modes = {}
+    for mode in tomllib.loads(config.read_text()).get("mode", []):
+        modes[mode["name"]] = mode["sdc"]
+    absent = [mode for mode in MODES if mode not in modes]
+    if absent:
+        raise ValueError(f"{config} has no mode {', '.join(absent)}")
+    missing = [file for mode in MODES for file in modes[mode] if not Path(file).is_file()]
+    if missing:
+        raise ValueError(f"{config} names missing SDC files {', '.join(missing)}")
+    return modes
+
+
+# a sign-off run writes build/signoff/NAME for signoff/NAME.toml
+def default_config(folder):
+    return Path("signoff") / f"{folder.absolute().name}.toml"
 
 
 def read_result(path):
@@ -64,6 +87,10 @@ def main():
     parser.add_argument("--top", default="build/signoff/flx_top")
     parser.add_argument("--partition", default="build/signoff/flx_quadrant")
     parser.add_argument("--out", default="build/flat/signoff")
+    parser.add_argument("--top-config", help="sign-off configuration of the top "
+                        "(default signoff/NAME.toml for the folder build/signoff/NAME)")
+    parser.add_argument("--partition-config", help="sign-off configuration of the partition "
+                        "(default as for the top)")
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -78,6 +105,15 @@ def main():
 
     sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
     problems = {}
+    top_config = Path(args.top_config) if args.top_config else default_config(top)
+    partition_config = (Path(args.partition_config) if args.partition_config
+                        else default_config(partition))
+    constraints = {}
+    for level, config in (("top", top_config), ("partition", partition_config)):
+        try:
+            constraints[level] = mode_constraints(config)
+        except (ValueError, tomllib.TOMLDecodeError, KeyError) as error:
+            problems[f"{level} constraints"] = str(error)
     absent = missing_inputs(top, partition)
     if absent:
         problems["inputs"] = "missing " + ", ".join(absent)
@@ -98,6 +134,8 @@ def main():
             report_dir.mkdir(parents=True)
             env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=str(top),
                        FLAT_PARTITION=str(partition), FLAT_REPORTS=str(report_dir),
+                       FLAT_TOP_SDC=" ".join(constraints["top"][mode]),
+                       FLAT_PARTITION_SDC=" ".join(constraints["partition"][mode]),
                        FLAT_CLOCKS=args.clocks, KIT_DIR=os.environ.get("KIT_DIR", "build/kit"),
                        PLATFORM_DIR=platform)
             log = open(report_dir / "sta.log", "w")
@@ -116,6 +154,7 @@ def main():
             del running[key]
 
     rows = []
+    results = {}
     verdict = not problems
     for mode, corner in sessions:
         result = out / f"{mode}_{corner}/result.txt"
@@ -124,6 +163,7 @@ def main():
         values = read_result(result) if result.is_file() and returncode == 0 else {}
         if values:
             values["spef_warnings"] = spef_warnings(log)
+            results[(mode, corner)] = values
         reasons = judge(values)
         verdict = verdict and not reasons
         if values:
@@ -139,7 +179,16 @@ def main():
     header = ("mode", "corner", "setup_wns_ps", "hold_wns_ps", "failing_setup/hold",
               "unannotated", "seconds", "result")
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    lines = [f"flat timing, top {top}, partition {partition}, clocks {args.clocks}"]
+    lines = [f"flat timing, top {top}, partition {partition}, clocks {args.clocks}",
+             f"configurations: top {top_config}, partition {partition_config}"]
+    for mode in MODES:
+        if len(constraints) == 2:
+            lines.append(f"{mode} constraints: top {' '.join(constraints['top'][mode])}, "
+                         f"partition {' '.join(constraints['partition'][mode])}")
+        periods = {values.get("periods_ps") for (row_mode, _), values in results.items()
+                   if row_mode == mode and values.get("periods_ps")}
+        for text in sorted(periods):
+            lines.append(f"{mode} clock periods (ps): {text}")
     lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
               for row in [header] + rows]
     lines += [f"{name}: {text}" for name, text in problems.items()]
