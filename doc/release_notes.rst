@@ -147,7 +147,8 @@ Open items
   and its gate. The enable paths keep over 480 ps of slack.
 - The divider lane's data registers, the reset synchronizers and the top's reset register have no
   reset of their own. Every other flop resets synchronously.
-- Flat timing restates the partition's crossing bounds by hand, and the combined drop adds the
+- Flat timing restates the partition's crossing bounds by hand (closed from commit fa69663, whose
+  flat check takes them from the partition's own SDC files), and the combined drop adds the
   partition's worst drop anywhere to the top's worst at the partition's pins.
 - Sign-off's ``drc`` runs the deck on a draw of windows by seed, 36 of the partition's 100 and 100
   of the top's 500.
@@ -460,7 +461,9 @@ Release build and release runs
        FF in both modes, clock report at SS and FF and layout targets of
        every layout, combined drop of 1.0, 1.1 and the grade, four-state
        check of the three RTL sets
-     - pass; ``make signoff`` exit 0
+     - pass; ``make signoff`` exit 0. Its flat check of the grade read the
+       released constraints (``core_clk`` 941 ps, ``cfg_clk`` 1882 ps) and
+       is no figure of the grade; see below
    * - ``signoff run signoff/flx_quadrant_1200.toml --record``
      - SIGNOFF PASS, 30 checks; its figures equal the recorded row of gq3
    * - ``signoff run signoff/flx_top_1200.toml --record``
@@ -475,6 +478,23 @@ The record runs and release runs ran in the same clone after ``make
 signoff``, on its databases, with the pending row of the top's record
 removed; each had its own ``--out`` folder. ``--release`` takes no
 ``--record``, so each level had a record run first.
+
+Flat timing at the grade's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat check of release 1.2's commit times every top with
+``constraints/flx_top.MODE.sdc`` and the released crossing bounds. From
+commit fa69663 it times each level with the SDC files of its own sign-off
+configuration, for the grade ``constraints/*_1200.MODE.sdc`` (``core_clk``
+833 ps, ``cfg_clk`` 1666 ps, 1500 ps on the event FIFO's words). Run f2, that
+check on the grade's layouts gq4 and gt3 as ``make signoff`` rebuilt them
+from a fresh clone of commit 97bf8e0 (every recorded sign-off figure equal to
+the grade's rows), passes: func SS +15.6 / +26.6 ps, func FF +214.4 /
++10.8 ps, shift SS +446.7 / +32.1 ps, shift FF +556.1 / +10.8 ps (setup /
+hold). The worst setup path is the divider lane's estimate check inside a
+partition, the path of the partition's own +15.5 ps; the worst path into the
+partitions, the top's reset register into the valid array, keeps +151.7 ps
+(``runs/flat_grade1200.rst``). No layout changed.
 
 Hand-off
 ~~~~~~~~
@@ -729,7 +749,9 @@ Release build and release runs
        in both modes, clock report at SS and FF and layout targets of every
        layout, combined drop of every top, four-state check of the four RTL
        sets
-     - pass; ``make signoff`` exit 0
+     - pass; ``make signoff`` exit 0. Its flat check timed the grade with the
+       released constraints; the grade at its own clocks is run f2 (release
+       1.2 above)
    * - ``signoff run signoff/flx_quadrant_lp.toml --release``
      - SIGNOFF PASS, 31 checks, ``record`` within 2% of the row of lq4
    * - ``signoff run signoff/flx_top_lp.toml --release``

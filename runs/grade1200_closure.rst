@@ -150,7 +150,8 @@ Own checks of gq3 and gt2: scan flush PASS at both levels (24 of 24 chains,
 FF (partition pins 215.0 to 215.6 ps, block core_clk 286.3 to 367.4 ps with
 81.1 ps of skew, gate enables +379.2 to +428.0 ps), layout targets PASS
 (SLVT 0.69% and 0.29%), combined drop at the scaled SRAM power PASS (1.48% VDD,
-1.61% VSS), flat timing PASS::
+1.61% VSS), flat timing PASS, the check of that time, which timed the grade with the released
+941 ps and 1882 ps constraints::
 
   mode   corner  setup_wns_ps  hold_wns_ps  failing_setup/hold  result
   func   SS      97.6          36.7         0/0                 pass
@@ -228,13 +229,20 @@ VDD and 1.07% on VSS, clock slew 31.4 ps at TT.
 Own checks of gq4 and gt3 in the same run: scan flush PASS (24 of 24 chains,
 12,149 flops, full chip), four-state check PASS, layout targets PASS,
 combined drop at the scaled SRAM power PASS (1.48% VDD, 1.61% VSS), clock
-report PASS at SS and FF, flat timing PASS::
+report PASS at SS and FF. Flat timing of gq4 and gt3 at the grade's own
+clocks (``core_clk`` 833 ps, ``cfg_clk`` 1666 ps, the grade's crossing
+bounds) is run f2, the check of commit fa69663 on these layouts as ``make
+signoff`` rebuilt them from a fresh clone of commit 97bf8e0
+(``flat_grade1200.rst``); it passes::
 
   mode   corner  setup_wns_ps  hold_wns_ps  failing_setup/hold  result
-  func   SS      123.6         26.6         0/0                 pass
-  func   FF      322.4         10.8         0/0                 pass
+  func   SS      15.6          26.6         0/0                 pass
+  func   FF      214.4         10.8         0/0                 pass
   shift  SS      446.7         32.1         0/0                 pass
   shift  FF      556.1         10.8         0/0                 pass
+
+The release build's own flat check, from the files of c7ab5ff, timed them
+with the released constraints and is no figure of the grade.
 
 The clock report of gt3 at SS: partition pins 207.2 to 210.9 ps (spread
 3.7 ps; FF 121.1 to 123.7 ps), core_clk over the top's 1,025 flops and the

@@ -413,6 +413,16 @@ end in 3 hours 25 minutes, rebuilt lq4 and lt1 exactly (databases, netlists, DEF
 byte) besides the layouts of releases 1.0 to 1.2, and judged all seven (`sign-off runs
 <signoff_runs.rst>`_).
 
+Runs f1 and f2 are flat timing of every top (`record <flat_grade1200.rst>`__), both on the sign-off
+outputs of ``make signoff`` at 8 threads from a fresh clone of commit 97bf8e0 with ``build/`` a new
+empty folder, run once end to end (21:46 to 00:43, exit 0). That build's sign-off runs of all
+seven layouts passed (30 or 31 checks each), and every figure of their reports that
+``runs/signoff.csv`` records equals its row to the row's digits, so its grade layouts are runs gq4
+and gt3 again. Run f1 is that build's own flat check (commit 97bf8e0), which timed the grade with
+the released constraints; run f2 is the check of commit fa69663, which times each level with its
+own. The grade at 833 ps passes in f2 (func SS +15.6 ps), and the figures of 1.0, 1.1 and 1.3 are
+the same in both.
+
 ``make ci`` ran from a fresh clone of commit 2da8cb3, whose files differ from release 1.3's commit
 449ce6f in the README only, with an empty home folder (through ``.ci/run``, with a cleared
 environment) and ended ``ci: 15 passed, 0 failed`` in about 10 minutes.

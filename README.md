@@ -31,14 +31,17 @@ build's figures are from its release build (`make signoff` at 8 threads from a f
 sign-off run on that layout (`signoff run --record`, and for the grade and the low-power build then
 `--release`), and the own checks ran on the same final databases. Timing is with extracted
 parasitics, 5% derates and 10% on the SRAMs, whose views are typical only, so SRAM-related figures
-are estimates. The last column names the sign-off check or `make` target that gives each figure,
-and the run records are in `runs/`.
+are estimates. The flat-timing row of every column is from run f2: the flat check of commit fa69663,
+which times each level with the constraints of its own sign-off configuration, on the sign-off
+outputs of `make signoff` at 8 threads from a fresh clone of commit 97bf8e0, whose sign-off figures
+of all seven layouts equal their recorded rows (`runs/flat_grade1200.rst`). The last column names
+the sign-off check or `make` target that gives each figure, and the run records are in `runs/`.
 
 | Target | Limit | 1.0 | 1.1 top | 1.2 GHz grade | 1.3 low power | Source |
 |---|---|---|---|---|---|---|
 | Setup, core_clk | 941 ps | partition +32.7 ps, top +163.8 ps (SS) | +153.0 ps (SS) | 833 ps: partition +15.5 ps, top +100.7 ps (SS) | partition +18.3 ps, top +159.1 ps (SS) | `slack` |
 | Hold, SS, TT and FF | 8 ps uncertainty; 1.1: 5 ps kept at the top | partition +10.7 ps (FF), top +2.3 ps (FF) | +8.2 ps (FF), +34.2 ps (SS) | partition +13.6 ps (FF, goal 10 ps), top +10.8 ps (FF, goal 5 ps) | partition +10.9 ps (FF, goal 10 ps), top +9.4 ps (FF, goal 5 ps) | `slack`, `goals` |
-| Flat timing, setup / hold | no negative slack | func SS +62.4 / +24.3, FF +319.7 / +2.3; shift SS +405.0 / +24.3, FF +527.0 / +2.3 ps | func SS +62.4 / +34.2, FF +323.6 / +8.2; shift SS +401.7 / +34.2, FF +525.0 / +8.2 ps | func SS +123.6 / +26.6, FF +322.4 / +10.8; shift SS +446.7 / +32.1, FF +556.1 / +10.8 ps | func SS +31.5 / +40.6, FF +301.9 / +9.4; shift SS +446.1 / +43.5, FF +550.4 / +9.4 ps | flat-timing |
+| Flat timing, setup / hold | no negative slack | func SS +62.4 / +24.3, FF +319.7 / +2.3; shift SS +405.0 / +24.3, FF +527.0 / +2.3 ps | func SS +62.4 / +34.2, FF +323.6 / +8.2; shift SS +401.7 / +34.2, FF +525.0 / +8.2 ps | at 833 / 1666 ps: func SS +15.6 / +26.6, FF +214.4 / +10.8; shift SS +446.7 / +32.1, FF +556.1 / +10.8 ps | func SS +31.5 / +40.6, FF +301.9 / +9.4; shift SS +446.1 / +43.5, FF +550.4 / +9.4 ps | flat-timing |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks each level | **SIGNOFF PASS**, 30 checks (`frozen` and goals included) | **SIGNOFF PASS** under `--release`, 31 checks each level | **SIGNOFF PASS** under `--release`, 31 checks each level | `runs/signoff_*.txt` |
 | ECO extent | bounds from the patch's cone | | 616 cells added (at most 646), 177 removed (195), 0 moved, 0 resized, 1,260 nets rerouted (1,390) | not an ECO; outlines, pins and pin order frozen against 1.0 | not an ECO; outlines, pins and pin order frozen against 1.0 | `frozen`, `goals` |
 | core_clk port to the four partition pins | within 20 ps | 206.7 to 213.6 ps, spread 6.9 ps (FF 121.3 to 125.8 ps) | 207.3 to 214.2 ps, spread 7.0 ps (FF 122.2 to 126.7 ps) | 207.2 to 210.9 ps, spread 3.7 ps (FF 121.1 to 123.7 ps) | 212.0 to 212.7 ps, spread 0.7 ps (FF 129.6 to 130.1 ps) | clock-report |
