@@ -24,6 +24,14 @@ bounds are restated on each copy, the last on a start and end kept (1500 ps on t
 words). The report names the files, the periods timed and the bounds set
 (``tests/flat/README.rst``).
 
+``tests/flat/check_bad_inputs.sh`` ran on inputs written by ``tests/flat/write_inputs.tcl`` from
+the grade's placed databases (``--clocks ideal``), and each of its six cases failed for its own
+reason; the new case of a partition configuration at another period failed with::
+
+  Error: flat_timing.tcl, 185 clock periods differ: partition core_clk 941 ps, top core_clk 833 ps
+
+It was not run on the routed sign-off outputs.
+
 Runs
 ----
 
