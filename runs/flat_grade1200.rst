@@ -30,7 +30,8 @@ reason; the new case of a partition configuration at another period failed with:
 
   Error: flat_timing.tcl, 185 clock periods differ: partition core_clk 941 ps, top core_clk 833 ps
 
-It was not run on the routed sign-off outputs.
+It ran again on the grade's routed sign-off outputs of the build below, and each case again
+failed for its own reason.
 
 Runs
 ----

@@ -423,6 +423,9 @@ the released constraints; run f2 is the check of commit fa69663, which times eac
 own. The grade at 833 ps passes in f2 (func SS +15.6 ps), and the figures of 1.0, 1.1 and 1.3 are
 the same in both.
 
+``make ci`` ran from a fresh clone of commit 8859f2c with an empty home folder (through ``.ci/run``,
+with a cleared environment) and ended ``ci: 15 passed, 0 failed`` in about 10 minutes.
+
 ``make ci`` ran from a fresh clone of commit 2da8cb3, whose files differ from release 1.3's commit
 449ce6f in the README only, with an empty home folder (through ``.ci/run``, with a cleared
 environment) and ended ``ci: 15 passed, 0 failed`` in about 10 minutes.
