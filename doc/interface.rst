@@ -1058,9 +1058,9 @@ into ``evt_clk``. The rise reaches the partition's ``core_clk`` synchronizer
 within 700 ps and is sampled within one core period more, and the read
 side's reset register rises two edges later, at most 0.7 + 3 x 0.941 =
 3.52 ns after the rise (3.20 ns at 833 ps). The path to the ``evt_clk`` synchronizer takes up
-to 2.3 ns, and its first sampling edge comes within one ``evt_clk`` period
-more, at most 5.82 ns after the rise (5.50 ns): edge 4 at the latest, and
-edge 1 at the earliest. The second stage, the write side's reset register and
+to 2.3 ns, so the release reaches it at most 5.82 ns after the rise (5.50 ns
+at 833 ps), and its first sampling edge follows within one ``evt_clk``
+period: edge 4 at the latest, and edge 1 at the earliest. The second stage, the write side's reset register and
 the two stages of the enable synchronizer follow, so the first event is
 accepted 5 edges after that sampling edge, on edges 6 to 9. The write side's
 own synchronizer samples the rise on edge 1 or 2, which alone would allow
