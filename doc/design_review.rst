@@ -148,9 +148,10 @@ layouts.
        return to zero as the rest of a wrap, so DROPS reads 16 after the
        reset instead of 0.
      - serious
-     - ``core_rst_n`` is held low for at least 13 core cycles, 12 at the
-       partition, which leaves 11.3 ns from the read side's reset to its
-       first sample of the write pointer.
+     - ``core_rst_n`` is held low for at least 15 core cycles, 14 at the
+       partition (17 and 16 at 833 ps), so that the read side samples the
+       write pointer again only after the write side's cleared pointer has
+       reached it (interface, Minimum reset length).
      - ``+test=reset_min``
    * - 14
      - After a core reset the sequencer took a ``frame_start`` from the fifth

@@ -383,16 +383,15 @@ reset and enable later than the core. What each reset alone does at the
 ports, and each reset's minimum length with its derivation, are given in the
 interface document.
 
-The bench asserts each reset at every cycle offset of a transfer between
-clocks (``+test=reset_sweep``), ``core_rst_n`` for 13 cycles, below the
-interface's minimum (15 cycles at 941 ps, 17 at 833 ps), and the other resets
-at their minimum lengths: a core or event reset across
+The bench asserts each reset at its minimum length at every cycle offset of
+a transfer between clocks (``+test=reset_sweep``), ``core_rst_n`` for 15
+cycles, the minimum at the bench's 941 ps: a core or event reset across
 an event's crossing of the event FIFO, an out or core reset across the first
 words of a frame in the stream FIFO and across the return of its read pointer,
 and each reset inside the other's four-phase handshake. Where the timing leaves
 the outcome open, both forms are accepted and nothing else. A second run
 (``+test=reset_start``) starts from random register contents, applies all five
-resets once at those lengths in random order and overlap, checks every
+resets once at their minimum lengths in random order and overlap, checks every
 register at its reset value, then applies each reset alone at a random point
 and offers a read on the first edge after a core reset.
 

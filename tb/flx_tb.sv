@@ -1450,7 +1450,7 @@ module flx_tb;
   endtask
 
   // resets, with their effect on the model
-  localparam int CORE_RESET_CYCLES = 13;
+  localparam int CORE_RESET_CYCLES = 15;
 
   int model_reset_mask_arg;
   int model_reset_droppable_arg;
@@ -1682,7 +1682,7 @@ module flx_tb;
       evt_n_rst_n <= #HOLD 1'b1;
     end
 
-    // events sampled on edges 1 to 5 are discarded, from edge 8 on accepted
+    // events sampled on edges 1 to 5 are discarded, from edge 10 on accepted
     evt_cycles(first, 4);
     evt_negedge(first);
     for (int q = first; q < first + 2; q++) begin
@@ -1690,7 +1690,7 @@ module flx_tb;
         accept_mode[q] = ACCEPT_UNKNOWN;
       end
     end
-    evt_cycles(first, 2);
+    evt_cycles(first, 4);
     evt_negedge(first);
     for (int q = first; q < first + 2; q++) begin
       accept_mode[q] = saved[q];

@@ -87,12 +87,6 @@ the sign-off check or `make` target that gives each figure, and the run records 
 - The partition's control mutant in `flx_rmw_pipe.sv`'s busy term (`sts_idle` one cycle early) is
   caught only by the partition's extra testbench, which does not count at a release, so the design's
   own testbench catches 19 of 20 in the grade and the low-power build, above the bar of 14.
-- The locked testbench holds `core_rst_n` low for 13 cycles, below the interface's minimum (15 at
-  941 ps, 17 at 833 ps, which count the 2.3 ns bound of the read side's reset crossing). It expects
-  every event sampled after an event reset's fall to be discarded and every event from edge 8 after
-  its rise to be accepted, where the interface lets an event on the first edge after the fall be
-  accepted and one on edges 8 and 9 after the rise be discarded. Its simulation gives these paths
-  no delay.
 - Sign-off's `drc` judges a seeded draw of windows, 36 of 100 in the partition and 100 of 500 at the top.
 - Four lane mutants survive, unproven at the 20 minute limit of `make lane-mutants`.
 - The trunk's double-width rule holds on M6 and M7 only, and the trunk runs on M4 and M5.
