@@ -183,7 +183,7 @@ module flx_xcheck_tb;
     end
   end
 
-  // a reset of the ports in mask, 13 core cycles long, the longest minimum of the five
+  // a reset of the ports in mask, 15 core cycles long, the longest minimum of the five
   task automatic reset_ports(input int mask);
     @(posedge core_clk);
     #0.05;
@@ -192,7 +192,7 @@ module flx_xcheck_tb;
     if (mask & 4) evt_n_rst_n = 1'b0;
     if (mask & 8) evt_s_rst_n = 1'b0;
     if (mask & 16) out_rst_n = 1'b0;
-    #12.24;
+    #14.12;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     evt_n_rst_n = 1'b1;
