@@ -423,6 +423,15 @@ the released constraints; run f2 is the check of commit fa69663, which times eac
 own. The grade at 833 ps passes in f2 (func SS +15.6 ps), and the figures of 1.0, 1.1 and 1.3 are
 the same in both.
 
+The four-state testbench at commit 0bac670 (every reset held 14.12 ns after the 0.05 ns offset, so
+15 ``core_clk`` edges see it low) ended ``XCHECK PASS`` on ``rtl/`` (``bash tests/xcheck.sh``), on
+release 1.1's patched copy (``make eco1-xcheck``), on the grade's (``make xcheck-1200``) and on the
+low-power build's patched RTL (``make xcheck-lp``), at the testbench's 941 ps. ``make ci`` then ran
+from a fresh clone of 0bac670 with an empty home folder (through ``.ci/run``, with a cleared
+environment) and ended ``ci: 15 passed, 0 failed`` in about 13 minutes; its four-state step ran this
+testbench on ``rtl/``, and its mutant scores (top 93.3% of all and 100.0% of control,
+partition 93.3% and 95.0%, by the design's own bench) equal those of the CI run of be9c738 below.
+
 The testbench at commit be9c738 (``core_rst_n`` held 15 cycles, events after an event reset's rise
 accepted from edge 10) passed ``bash tests/bench.sh`` 14 of 14 runs on ``rtl/``, on release 1.1's
 patched copy (``make eco1-bench``) and, with that patched bench, on the grade's and the low-power

@@ -129,7 +129,7 @@ bash tests/bench.sh                   # the 14 testbench runs in Verilator
 and low-power copies (with the counter's testbench), takes the three partitions through global
 placement with the constraint, endpoint, macro, supply and floorplan checks, and runs `signoff run
 --early` on both levels and on the grade's and the low-power partition. It ends with `ci: N passed,
-N failed`; from a fresh clone of commit be9c738 with an empty home it gave 15 passed, 0 failed in
+N failed`; from a fresh clone of commit 0bac670 with an empty home it gave 15 passed, 0 failed in
 13 minutes. `make signoff` builds the low-power top, which CI does not
 place.
 
